@@ -23,7 +23,7 @@ test:
 
 function:
 	signoff run signoff/isu_subcore.toml --only lock --out build/signoff/lock_subcore
-	signoff run signoff/isu_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run signoff/isu_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 ci: test
 
