@@ -371,7 +371,8 @@ cycle d only when:
   in cycle d + 1.
 
 While the queue is full, or its head has waited 8 cycles or more, select takes
-no fixed-latency operation.
+no fixed-latency operation. The hold ends in the cycle in which the head leaves,
+so select can take a fixed-latency operation in that cycle.
 
 Barrier counters
 ~~~~~~~~~~~~~~~~

@@ -490,8 +490,8 @@ class Partition:
             assert slots is not None, "operation in control lost its read slots"
             trial |= keys
 
-        held = len(self.queue) == QUEUE_ENTRIES or (
-            self.queue and t - self.queue[0].head_since >= 8)
+        held = leaving is None and (len(self.queue) == QUEUE_ENTRIES or (
+            self.queue and t - self.queue[0].head_since >= 8))
         queue_load = len(self.queue) + sum(
             1 for stage in (self.control_stage, self.allocate_stage)
             if stage is not None and not stage.fixed)

@@ -267,7 +267,7 @@ class VariableLatencyTest(unittest.TestCase):
         selects = {entry[2]: entry[0] for entry in bench.model.partitions[0].select_log}
         ports = {op.instruction >> 64: cycle for cycle, op in bench.operations[0]}
         self.assertEqual(ports[CODE + 3] - selects[CODE + 3], 14)
-        self.assertEqual(selects[CODE + 13] - selects[CODE + 12], 4)
+        self.assertEqual(selects[CODE + 13] - selects[CODE + 12], 3)
 
 
 class ExecBusyTest(unittest.TestCase):

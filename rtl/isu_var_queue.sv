@@ -175,7 +175,7 @@ module isu_var_queue
 
   // SELECT TERMS
   assign queue_room = count + 3'(ctrl_var) + 3'(alloc_var) <= 3'd3;
-  assign fixed_hold = count == 3'd4 || head_wait == 4'd8;
+  assign fixed_hold = (count == 3'd4 || head_wait == 4'd8) && !leave_entry;
 
   always_comb begin
     queue_warps = '0;
