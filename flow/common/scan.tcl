@@ -129,3 +129,72 @@ proc scan_remove_dead_driver {inst} {
     }
   }
 }
+
+# SCAN ENABLE TREE
+# Both modes hold the scan enable by case analysis, so design repair never buffers its net. Its loads are
+# halved across the longer side of their box until each group is small enough for one buffer at its centre.
+# The buffers are grouped again the same way, level by level, until one root at the port drives few enough.
+proc scan_enable_tree {port_name leaf_size branch_size} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set sinks {}
+  foreach term [$port_net getITerms] {
+    lassign [$term getAvgXY] found x y
+    lappend sinks [list $term $x $y]
+  }
+
+  set level 1
+  set inputs [scan_buffer_groups [scan_split $sinks $leaf_size] BUFx4_ASAP7_75t_R scan_enable_1]
+  set counts [llength $inputs]
+  while {[llength $inputs] > $branch_size} {
+    incr level
+    set inputs [scan_buffer_groups [scan_split $inputs $branch_size] BUFx8_ASAP7_75t_R scan_enable_$level]
+    lappend counts [llength $inputs]
+  }
+  set root [lindex [scan_buffer_groups [list $inputs] BUFx12_ASAP7_75t_R scan_enable_root] 0 0]
+  $root connect $port_net
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  [$root getInst] setLocation $port_x $port_y
+
+  utl::info FLW 914 "Buffered $port_name to [llength $sinks] pins through [join [lreverse $counts] {, }] buffers\
+    per level under one root."
+}
+
+proc scan_split {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [scan_split [lrange $sorted $half end] $limit]]
+}
+
+# Each group of {term x y} moves onto a new net behind a buffer at its centre. Returns the buffers' inputs.
+proc scan_buffer_groups {groups master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inputs {}
+  foreach group $groups {
+    set count [llength $inputs]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+    set net [odb::dbNet_create $block ${prefix}_${count}_net]
+    foreach item $group {
+      set term [lindex $item 0]
+      $term disconnect
+      $term connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list [$buffer findITerm A] $x $y]
+  }
+  return $inputs
+}
