@@ -38,7 +38,7 @@ def number(row, key, path):
         raise Failed(f"{path}: no number in {key} for {row.get('pin', row)}")
 
 
-def group_of(row):
+def group_of(row, design):
     """Budget group of a sink: its partition's flops or the memory itself, the spine, or the AXI4-Lite registers."""
     match = PARTITION.match(row["pin"])
     if MEMORY.match(row["cell"]):
@@ -47,7 +47,7 @@ def group_of(row):
         return f"{match.group(1)} flops"
     if row["clock"] == "axi_clk":
         return "AXI4-Lite registers"
-    return "registers"
+    return "flops" if design == "isu_subcore" else "spine registers"
 
 
 def main():
@@ -115,7 +115,7 @@ def main():
         # BUDGET GROUPS
         groups = {}
         for row in sinks:
-            groups.setdefault(group_of(row), []).append(row["middle"])
+            groups.setdefault(group_of(row, design), []).append(row["middle"])
         pins_path = run / "block_clock_pins.tsv"
         if pins_path.is_file():
             with open(pins_path) as handle:
