@@ -1,0 +1,119 @@
+Target checks
+=============
+
+Some targets of the Statement of Work, section Targets, are not measured by
+the sign-off command. We check them with short scripts in ``tests/targets``,
+run by ``make target-checks``. Each prints its figure, its limit and PASS or
+FAIL, and exits nonzero on a fail or on an input it cannot read.
+``make target-checks-bad`` plants one fault in a copy of each input, made at
+run time in ``build/checks/bad``, and passes only when every check fails on
+its fault with the expected figure.
+
+================== =============================================== ==============================
+Script             Target                                          Input
+================== =============================================== ==============================
+``hold_buffers``   hold buffers under 10% of cell area, per level  final database of each level
+``vt_mix``         SLVT at most 25% of cells, per level            final database of each level
+``outline``        partition about 1.5:1, long edges to the spine  partition database and its
+                   and the register file, 53% at synthesis         synthesized netlist
+``channels``       channel between partitions at most 10 um        top database
+``flat_timing``    flat slack at least 0, insertion at most 595    flat timing runs, SS and FF
+                   ps (714 ps behind the divider), skew at most
+                   100 ps
+``ir_split``       partition 0.5% and top 1.5% of the 2% rail      both levels' sign-off reports
+                   limit, fed at the real points, plan's macro
+                   power
+================== =============================================== ==============================
+
+Cell area and cell counts leave out macros, partitions, fill, decap and taps,
+as sign-off's ``cell_area_um2`` does. Hold buffers are the cells that
+``repair_timing -hold`` names ``hold*``. The outline's starting utilization
+follows Plainview-ISU plan, Outline: synthesized cell area, plus the growth of
+each flop into a scan flop, plus the memories, over the core.
+
+The IR check reads the two sign-off reports and does not repeat the ir check.
+Sign-off holds each level to the limit in its own configuration, so we check
+that these limits are the plan's shares and that the two levels' drops add up
+to at most 2% on each rail. The partition must be fed over its M6 supply pins,
+where the top's via stacks join it. The top must be fed at the points of its
+``[power] sources``, because fed over the whole length of its M9 stripes it
+shows almost no drop. The memories' power in the partition's analysis must be
+the plan's figure for each memory.
+
+First run
+---------
+
+The top was placed but not routed, and the partition was being rebuilt, so
+we ran the checks on the routed partition r08 (``build/isu_top/partition_r08``),
+the placed top (``build/isu_top/placed.odb``, placement of 19:40), the flat
+run f01 of the partition alone and the sign-off report of run r09::
+
+  PASS  hold buffers isu_subcore: 2.81% of cell area (limit under 10%), 2455 buffers of 179.0 um2 in 6,358.6 um2
+  PASS  SLVT share isu_subcore: 8.26% of 45697 cells (limit 25%), SL 3776, L 10864, R 31057
+  FAIL  outline utilization: 56.04% at synthesis (limit 53 +/- 1%), cells 5,496.7 um2 with 6996 flops
+        as scan flops (+510.0 um2; 53.01% without them), macros 3,413.3 um2, core 16,808.9 um2
+  FAIL  macro power isu_subcore: 30.32 mW in 6 memories (plan 10.0 mW +/- 5%), of which 20.32 mW is
+        their Liberty power
+
+============================= ============= ============= ============== =========================
+Check                         isu_subcore   isu_top       Limit          Result
+============================= ============= ============= ============== =========================
+Hold buffers, cell area       2.81%         0.00%         under 10%      pass (top not routed)
+SLVT, cells                   8.26%         13.25%        at most 25%    pass (top only placed)
+Outline aspect                1.501:1                     1.45 to 1.55   pass
+Outline edges                 spine south,                opposite long  pass
+                              issue north                 edges
+Utilization at synthesis      56.04%                      52 to 54%      fail
+Channels                                    0.378 um (2)  at most 10 um  pass
+Flat slack, insertion, skew   f01 only                    see f01        pass for the partition
+                                                                         alone, top not run
+IR shares                     0.5%          no report     0.5%, 1.5%     pass, top not run
+IR total per rail                           no report     2%             fail (cannot run)
+IR feed                       M6 pins       no report     M6, sources    pass, top not run
+Macro power                   30.32 mW                    10.0 mW        fail
+============================= ============= ============= ============== =========================
+
+Every check failed on its planted fault: 12.00% hold buffers, 30.00% SLVT, a
+square core (aspect, edges and utilization all fail), a 20.378 um channel, a
+flat run with hold at -5 ps and one flop clocked at 700 ps (hold, insertion
+and skew), and reports judged at 1.0%, fed on M5, with 100 mW of memories and
+a top at 1.6% fed over its M9 stripes (share, total, both feeds and macro
+power).
+
+Utilization at synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was sized with A_cell = 5,499 um2 (Plainview-ISU plan, Outline),
+which is the synthesized cell area alone. The plan's own formula adds the
+scan flop's 0.073 um2 for each of the 6,996 flops, 510 um2 in all. With it
+the outline starts at 56.0%, not 53%. The core would have to grow to
+17,774 um2 (about 163.3 x 108.9 um) for 53%. Either the outline is rebuilt at
+that size, or the plan states 53% of the cells before scan insertion, which
+the outline meets at 53.01%. This is for the plan to decide, so the check
+stays as the plan words it and fails.
+
+Macro power
+~~~~~~~~~~~
+
+Sign-off adds ``power.macro_mw`` to each memory's own Liberty power, and the
+typical-only Liberty of the fakerams already gives 2.5 to 5.0 mW each at the
+workload's activity. The analysis thus took 5.62 and 5.55 mW for the data
+ways, 3.35 mW for each tag way and 6.22 mW for each buffer macro, 30.3 mW in
+all against the 10.0 mW of the plan. The r09 drop (0.769% on VDD) rests on
+three times the planned memory power, so it overstates the drop. Since
+``macro_mw`` is locked, the fix is for the limits' owner: either the figures
+become the plan's figure less the Liberty power, or the plan states its
+figures as additions.
+
+Not run
+-------
+
+* Every check on the routed top: ``build/isu_top/final.odb`` did not exist.
+* The flat run of both levels, and with it insertion and skew from the
+  ``clk`` port (see flat timing record).
+* The IR total per rail and the top's feed: ``build/signoff/isu_top`` holds
+  no report. The check fails until it does.
+* Checks on the rebuilt partition: ``build/isu_subcore/views/READY`` did not
+  exist.
+* The feed check reads sign-off's note on where each net was fed. It does
+  not compare the partition's M6 pins with the top's M8 stripes geometrically.
