@@ -75,9 +75,15 @@ set_output_delay {*}$axi_side -min 0 $axi_outputs
 
 # AXI4-Lite reset into the divider
 set aresetn_first_stage [get_pins {u_axi_clock.u_aresetn_sync.first_stage*/D}]
+set axi_latency 0.0
+foreach corner [dict keys [lindex [::clock_arrival::measure axi_clk] 2]] {
+  set axi_latency [expr {max($axi_latency, [mean_clock_arrival axi_clk $corner])}]
+}
 # While the divider is in reset axi_clk runs at the clk rate, so s_axi_aresetn can change 11 ps before a clk
 # edge and the divider takes it through a two-flop clk synchronizer. The bound covers the 1.1 ns outside and
-# 0.2 ns from the pin to the first stage, which keeps the synchronizer at the west end.
-set_max_delay -ignore_clock_latency 1300 -from [get_ports s_axi_aresetn] -to $aresetn_first_stage
+# 0.2 ns from the pin to the first stage, which keeps the synchronizer at the west end. The input delay counts
+# from the mean axi_clk arrival, which -ignore_clock_latency leaves in the arrival, so the bound adds the latest
+# of that mean over the loaded corners (zero before the tree is built).
+set_max_delay -ignore_clock_latency [expr {1300 + $axi_latency}] -from [get_ports s_axi_aresetn] -to $aresetn_first_stage
 # The synchronizer resolves an arrival at any time, so this path has no hold check.
 set_false_path -hold -from [get_ports s_axi_aresetn] -to $aresetn_first_stage

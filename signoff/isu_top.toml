@@ -2,6 +2,12 @@ include = "signoff/isu_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The partition's hand-off views. Before they were delivered, the top was rehearsed on views written from an
+# earlier routed partition, named with -D.
+[vars]
+partition_views = "build/isu_subcore/views"
+partition_gds = "build/isu_subcore/final.gds"
+
 [files]
 synth = "build/isu_top/synth.v"
 odb = "build/isu_top/final.odb"
@@ -16,9 +22,11 @@ name = "shift"
 sdc = ["constraints/isu_top_shift.sdc"]
 
 # HARDENED PARTITION
-# No views are named until the partition is placed, so paths into and out of it are not judged yet.
 [[macro]]
 name = "isu_subcore"
+lef = "$partition_views/isu_subcore.lef"
+gds = "$partition_gds"
+lib = { slow = "$partition_views/isu_subcore_slow.lib", fast = "$partition_views/isu_subcore_fast.lib", typical = "$partition_views/isu_subcore_typical.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

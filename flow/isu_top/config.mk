@@ -16,8 +16,16 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MEMORY_MACROS),$(PLATFORM_DIR)/lib/NL
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # PARTITION VIEWS
-# make top-views writes them from the partition's database. Synthesis reads neither.
-PARTITION_VIEWS = $(PROJECT_HOME)/build/isu_top/views
+# The partition's own hand-off views once they are delivered, and until then the views that make top-views
+# writes from a routed partition database. Synthesis reads neither.
+DELIVERED_VIEWS = $(PROJECT_HOME)/build/isu_subcore/views
+ifneq ($(wildcard $(DELIVERED_VIEWS)/READY),)
+export PARTITION_VIEWS = $(DELIVERED_VIEWS)
+export PARTITION_GDS = $(PROJECT_HOME)/build/isu_subcore/final.gds
+else
+export PARTITION_VIEWS = $(PROJECT_HOME)/build/isu_top/views
+export PARTITION_GDS = $(PROJECT_HOME)/build/isu_top/partition_r08/final.gds
+endif
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/isu_subcore.lef
 
 # CORNERS
@@ -59,7 +67,24 @@ export PLACE_DENSITY = 0.30
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 
+# CLOCK TREE
+# Timing repair runs in the post-tree hook, once the port budgets have been measured against the tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets "clk_spine axi_clk"
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_PS = 5
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# FINAL
+# The partition GDS is merged in. Its register-file macros have no layout, so their cells stay empty.
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1

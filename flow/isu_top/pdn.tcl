@@ -21,8 +21,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 
 # MESH
-# M6 to M7 vias need -cut_pitch, since pdngen's own spacing of 34 nm breaks the 45 nm rule of V6, and M8 to M9
-# arrays need it against the wire check of the GDS.
+# M6 to M7 arrays are spread to 0.34 by 0.08 um, since pdngen's own 34 nm between cuts breaks the 45 nm rule of
+# V6 (V6.S.1-2-3). M8 to M9 arrays need a pitch of their own against the wire check of the GDS.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_width -pitch $mesh_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -93,7 +93,7 @@ foreach {row instances} {north {u_subcore0 u_subcore1} south {u_subcore2 u_subco
   add_pdn_stripe -grid $row -layer M7 -width $m7_width -spacing $m7_width -pitch $mesh_pitch -offset 2.0
   add_pdn_stripe -grid $row -layer M8 -width $m8_width -spacing $m8_spacing -pitch $mesh_pitch \
     -offset $m8_offset -starts_with $starts
-  add_pdn_connect -grid $row -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $row -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid $row -layers {M7 M8}
   add_pdn_connect -grid $row -layers {M8 M9} -cut_pitch {0.114 0.114}
 }

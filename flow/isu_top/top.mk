@@ -1,6 +1,11 @@
 .PHONY: top-synth top-early top-views top-floorplan top-place top-global-route top-picture
+.PHONY: top-cts top-grt top-route top-final top-signoff
 
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/isu_top/config.mk WORK_HOME=$(CURDIR)/build/isu_top
+# THREADS
+# Four threads while the partition is being rebuilt beside the top, eight once its views are delivered.
+TOP_CORES = $(if $(wildcard build/isu_subcore/views/READY),8,4)
+TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+  DESIGN_CONFIG=$(CURDIR)/flow/isu_top/config.mk WORK_HOME=$(CURDIR)/build/isu_top
 TOP_RESULTS = build/isu_top/results/asap7/isu_top/base
 TOP_REPORTS = build/isu_top/reports/asap7/isu_top/base
 
@@ -18,17 +23,18 @@ top-early: build/isu_top/synth.v
 	signoff run signoff/isu_top.toml --early build/isu_top/synth.v
 
 # PARTITION VIEWS
-# The partition is only placed so far, so its Liberty views are estimates from the placed database with ideal
-# clocks and placement parasitics.
+# Written here from a routed partition database and its SPEF, one corner a session, for as long as the
+# partition's own hand-off views are not delivered.
 TOP_VIEWS = build/isu_top/views
-PARTITION_DB = build/isu_subcore/placed.odb
+PARTITION_ROUTED = build/isu_top/partition_r08
 
 top-views: $(TOP_VIEWS)/isu_subcore.lef
 
-$(TOP_VIEWS)/isu_subcore.lef: $(PARTITION_DB) flow/isu_top/abstract.tcl constraints/isu_subcore_func.sdc
+$(TOP_VIEWS)/isu_subcore.lef: $(PARTITION_ROUTED)/final.odb flow/isu_top/abstract.tcl constraints/isu_subcore_func.sdc
 	for corner in slow fast typical; do \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_top/abstract.tcl RUN_LOG_NAME_STEM=0_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(TOP_VIEWS) PARTITION_DB=$(CURDIR)/$(PARTITION_DB) \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(TOP_VIEWS) PARTITION_DB=$(CURDIR)/$(PARTITION_ROUTED)/final.odb \
+	    PARTITION_SPEF=$(CURDIR)/$(PARTITION_ROUTED)/6_final.spef \
 	    PARTITION_SDC=$(CURDIR)/constraints/isu_subcore_func.sdc || exit 1; \
 	done
 
@@ -50,6 +56,35 @@ top-place: top-floorplan
 # Fails when any overflow is left, since global_route stops then.
 top-global-route:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_top_grt
+
+# CLOCK TREE
+# Each stage below starts again from the database that the stage before it saved in the results folder.
+top-cts:
+	$(TOP_FLOW) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb build/isu_top/cts.odb
+	$(TOP_FLOW) elapsed
+
+# ROUTING
+# Global routing stops on overflow and repairs timing at its own parasitics.
+top-grt:
+	$(TOP_FLOW) do-grt
+	cp $(TOP_RESULTS)/5_1_grt.odb build/isu_top/grt.odb
+	$(TOP_FLOW) elapsed
+
+top-route:
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) elapsed
+
+# FINAL
+top-final:
+	$(TOP_FLOW) do-final do-gds
+	cp $(TOP_RESULTS)/6_final.odb build/isu_top/final.odb
+	cp $(TOP_RESULTS)/6_final.gds build/isu_top/final.gds
+	$(TOP_FLOW) elapsed
+
+# SIGN-OFF
+top-signoff:
+	signoff run signoff/isu_top.toml -j 8 --out build/signoff/isu_top
 
 # PICTURES
 TOP_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/isu_top/picture.tcl

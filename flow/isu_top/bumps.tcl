@@ -1,0 +1,71 @@
+# BUMP ARRAY
+# Flip-chip bumps stand over the M9 stripe pairs, alternating VDD and VSS from one pair to the next, so each
+# rail has a bump every two pairs across and every bump_pitch up the die, with the other rail's rows half a
+# pitch away. Every bump feeds the M9 stripe of its own net at points spread under its pad. The feed points are
+# written as the [power] sources of the sign-off configuration.
+set bump_pitch 43.2
+set pad 16.0
+set points_per_pad 5
+
+read_db $::env(BUMP_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# M9 STRIPES
+set stripes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      lappend stripes [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $net]
+    }
+  }
+}
+set stripes [lsort -real -index 0 $stripes]
+if {[llength $stripes] < 4 || [llength $stripes] % 2 != 0} {
+  utl::error FLW 980 "Expected M9 stripes in VDD and VSS pairs, found [llength $stripes]."
+}
+
+# PADS
+# A pair's pad is centred between its two stripes and must lie inside the die. The rows are centred on the die.
+set first_row [expr {($die_height - int(($die_height - $pad) / $bump_pitch) * $bump_pitch) / 2}]
+set sources [dict create VDD {} VSS {}]
+set counts [dict create VDD 0 VSS 0]
+set column 0
+foreach {first second} $stripes {
+  set middle [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+  if {$middle - $pad / 2 < 0 || $middle + $pad / 2 > $die_width} {
+    continue
+  }
+  set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+  set stripe_x [expr {[lindex $first 1] eq $net ? [lindex $first 0] : [lindex $second 0]}]
+  set row_offset [expr {$column % 2 == 0 ? 0 : $bump_pitch / 2}]
+  for {set centre_y [expr {$first_row + $row_offset}]} {$centre_y + $pad / 2 <= $die_height} \
+      {set centre_y [expr {$centre_y + $bump_pitch}]} {
+    set points {}
+    for {set point 0} {$point < $points_per_pad} {incr point} {
+      set y [expr {$centre_y - $pad / 2 + $pad * ($point + 0.5) / $points_per_pad}]
+      lappend points [format {["M9", %.3f, %.3f]} $stripe_x $y]
+    }
+    dict lappend sources $net [join $points ", "]
+    dict incr counts $net
+  }
+  incr column
+}
+
+# TOML
+set handle [open $::env(BUMP_FILE) w]
+puts $handle "# Written by flow/isu_top/bumps.tcl: [dict get $counts VDD] VDD and [dict get $counts VSS] VSS bumps,\
+$pad um pads, $bump_pitch um apart on each rail."
+foreach net {VDD VSS} {
+  puts $handle "sources.$net = \["
+  puts $handle "  [join [dict get $sources $net] ",\n  "],"
+  puts $handle "\]"
+}
+close $handle
+utl::info FLW 981 "[dict get $counts VDD] VDD and [dict get $counts VSS] VSS bumps written to $::env(BUMP_FILE)."
