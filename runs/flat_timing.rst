@@ -85,11 +85,20 @@ shift SS     not run      not run
 shift FF     not run      not run
 ===== ====== ============ ============ ======================== ============
 
-A dry run of the script on the placed top (``placed.odb`` written out as
-Verilog, no top SPEF, the r08 partition in all four places) linked the
-design and read the partition's SPEF into all four copies. It took 6 minutes
-to read the SDC, whose port budgets measure the mean arrival of about 37,000
-clock pins, and then ran for over 45 minutes and 17 GB without finishing the
-slack search, so we stopped it. Its top clock was one unbuffered net, which a
-routed top will not have, but the time of the run with both levels is not
-known yet.
+Two dry runs proved the script on the top before it was routed. Each wrote the
+top database out as Verilog, read no top SPEF and put the r08 partition in all
+four places.
+
+* On the placed top, whose clock was still one unbuffered net, the SDC took 6
+  minutes to measure the mean arrival of about 37,000 clock pins, and the
+  slack search ran for over 45 minutes and 17 GB without finishing. We stopped
+  it.
+* On the top after its clock tree (``4_0_balanced.odb``), one session took 2
+  minutes and 3 GB. It found the four partition clock pins (the loads
+  ``u_subcoreN/clkbuf_0_clk/A``) and 30,864 sinks, 78 of them on ``axi_clk``.
+
+Without the top's wires the second run's figures are not results, and its
+slack is dominated by the unbuffered ``scan_en`` net of the spine. Its clock
+arrivals are an early warning only: at SS the partition flops arrived at
+339 ps, the spine registers at 399 ps and the AXI4-Lite registers at 521 ps, a
+spread of 193 ps against the 100 ps limit.
