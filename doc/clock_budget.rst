@@ -70,6 +70,11 @@ Sinks                                  Budget   SS (ps)                 FF (ps)
 ``u_ram_low.u_macro/rclk``, ``wclk``   250-310  219.0, 219.4            128.6, 128.9
 ====================================== ======== ======================= =======================
 
+These figures count from the ``clk`` port through the ``BUFx4`` driving cell
+that the partition's SDC assumes, which brings the clock to the input of the
+root buffer (``clkbuf_0_clk``) 21 ps after the port at SS. Flat, the top's own
+buffer drives the pin, and the latency is counted from that root input.
+
 The memories lie 3 to 19 ps after the flops' mean at SS, within the spread of
 the flops themselves. The skew over all 7,004 sinks is 30.4 ps at SS and 20.1
 ps at FF.
