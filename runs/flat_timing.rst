@@ -89,10 +89,9 @@ Two dry runs proved the script on the top before it was routed. Each wrote the
 top database out as Verilog, read no top SPEF and put the r08 partition in all
 four places.
 
-* On the placed top, whose clock was still one unbuffered net, the SDC took 6
-  minutes to measure the mean arrival of about 37,000 clock pins, and the
-  slack search ran for over 45 minutes and 17 GB without finishing. We stopped
-  it.
+* On the placed top, whose clock was still one unbuffered net, a session took
+  13 minutes and up to 17 GB, 6 minutes of it in the SDC's measure of the mean
+  arrival of about 37,000 clock pins.
 * On the top after its clock tree (``4_0_balanced.odb``), one session took 2
   minutes and 3 GB. It found the four partition clock pins (the loads
   ``u_subcoreN/clkbuf_0_clk/A``) and 30,864 sinks, 78 of them on ``axi_clk``.
