@@ -17,6 +17,8 @@ Script             Target                                          Input
 ``outline``        partition about 1.5:1, long edges to the spine  partition database and its
                    and the register file, 53% at synthesis         synthesized netlist
 ``channels``       channel between partitions at most 10 um        top database
+``feed_points``    partition supply pins joined where the IR       top database
+                   analysis feeds them
 ``flat_timing``    flat slack at least 0, insertion at most 595    flat timing runs, SS and FF
                    ps (714 ps behind the divider), skew at most
                    100 ps
@@ -35,7 +37,9 @@ The IR check reads the two sign-off reports and does not repeat the ir check.
 Sign-off holds each level to the limit in its own configuration, so we check
 that these limits are the plan's shares and that the two levels' drops add up
 to at most 2% on each rail. The partition must be fed over its M6 supply pins,
-where the top's via stacks join it. The top must be fed at the points of its
+where the top's via stacks join it, and ``feed_points`` checks in the top
+database that every M6 supply pin of every copy is indeed joined to the top's
+M7 by via stacks. The top must be fed at the points of its
 ``[power] sources``, because fed over the whole length of its M9 stripes it
 shows almost no drop. The memories' power in the partition's analysis must be
 the plan's figure for each memory.
@@ -65,6 +69,7 @@ Outline edges                 spine south,                opposite long  pass
                               issue north                 edges
 Utilization at synthesis      56.04%                      52 to 54%      fail
 Channels                                    0.378 um (2)  at most 10 um  pass
+Partition pins fed by stacks                80 of 80      all            pass, each rail
 Flat slack, insertion, skew   f01 only                    see f01        pass for the partition
                                                                          alone, top not run
 IR shares                     0.5%          no report     0.5%, 1.5%     pass, top not run
@@ -115,5 +120,7 @@ Not run
   no report. The check fails until it does.
 * Checks on the rebuilt partition: ``build/isu_subcore/views/READY`` did not
   exist.
-* The feed check reads sign-off's note on where each net was fed. It does
-  not compare the partition's M6 pins with the top's M8 stripes geometrically.
+* On the placed top every partition strap is joined to M7 at most 10.8 um
+  apart along its length, but only half of them lie under an M8 stripe. The
+  others reach M8 through M7. Sign-off feeds the partition along the whole
+  length of each strap, which these stacks approach but do not equal.

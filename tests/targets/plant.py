@@ -2,7 +2,7 @@
 
 Run as: openroad -python -exit tests/targets/plant.py FAULT GOOD_DATABASE BAD_DATABASE
 
-FAULT is one of hold, slvt, outline, channel.
+FAULT is one of hold, slvt, outline, channel, feed.
 """
 
 import argparse
@@ -75,7 +75,19 @@ def plant_channel(db, block):
     return "u_subcore1 moved 20 um east"
 
 
-FAULTS = {"hold": plant_hold, "slvt": plant_slvt, "outline": plant_outline, "channel": plant_channel}
+def plant_feed(db, block):
+    """Moves the south-west partition half a strap pitch north, off the top's via stacks."""
+    inst = block.findInst("u_subcore2")
+    if inst is None:
+        raise SystemExit("plant: no u_subcore2")
+    x, y = inst.getLocation()
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(x, y + int(2.7 * block.getDbUnitsPerMicron()))
+    return "u_subcore2 moved 2.7 um north"
+
+
+FAULTS = {"hold": plant_hold, "slvt": plant_slvt, "outline": plant_outline, "channel": plant_channel,
+          "feed": plant_feed}
 
 
 def main():

@@ -52,6 +52,7 @@ TARGET_CHECKS = \
   "$(TARGET_PYTHON) tests/targets/vt_mix.py $(TARGET_TOP_DB)" \
   "$(TARGET_PYTHON) tests/targets/outline.py $(TARGET_PARTITION_DB) $(TARGET_PARTITION_SYNTH)" \
   "$(TARGET_PYTHON) tests/targets/channels.py $(TARGET_TOP_DB)" \
+  "$(TARGET_PYTHON) tests/targets/feed_points.py $(TARGET_TOP_DB)" \
   "python3 tests/targets/flat_timing.py $(addprefix $(FLAT_OUT)/,$(FLAT_RUNS))" \
   "python3 tests/targets/ir_split.py --partition $(TARGET_PARTITION_SIGNOFF) --top $(TARGET_TOP_SIGNOFF)"
 
@@ -90,6 +91,8 @@ target-checks-bad:
 	grep -q "^FAIL  outline edges" $(BAD_DIR)/outline.txt
 	$(TARGET_PYTHON) tests/targets/plant.py channel $(TARGET_TOP_DB) $(BAD_DIR)/channel.odb
 	$(call expect_fail,$(TARGET_PYTHON) tests/targets/channels.py $(BAD_DIR)/channel.odb,channels,channel u_subcore0 to u_subcore1: 2[0-9]\.)
+	$(TARGET_PYTHON) tests/targets/plant.py feed $(TARGET_TOP_DB) $(BAD_DIR)/feed.odb
+	$(call expect_fail,$(TARGET_PYTHON) tests/targets/feed_points.py $(BAD_DIR)/feed.odb,feed,feed points VDD: 6[0-9] of 80)
 	python3 tests/targets/plant_reports.py flat $(FLAT_BAD_SOURCE) $(BAD_DIR)/flat
 	$(call expect_fail,python3 tests/targets/flat_timing.py $(BAD_DIR)/flat,flat,flat hold .*: -5.0 ps)
 	grep -q "^FAIL  insertion .*: 700.0 ps" $(BAD_DIR)/flat.txt
