@@ -18,7 +18,10 @@ The same script times one level alone (``FLAT_DESIGN=isu_subcore``) with that
 level's own SDC. ``tests/targets/flat_timing.py`` judges the runs: setup and
 hold slack at least 0 in every mode and corner, and in ``func`` the clock
 insertion delay and the skew over every flop and memory clock pin (see
-Plainview-ISU clock budget).
+Plainview-ISU clock budget). A run also fails when any net that drives a load
+has no parasitics, since a SPEF whose names miss the netlist would otherwise
+pass with too good a slack. With an empty SPEF the partition's FF hold went
+from +9.5 ps to -26.4 ps, and 45,757 nets were counted.
 
 f01: the routed partition r08 alone
 -----------------------------------

@@ -88,7 +88,32 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner_tag
 read_sdc $sdc_file
 
-report_parasitic_annotation > $out_dir/annotation.rpt
+# A SPEF whose names miss the netlist leaves nets without parasitics and the slack too good. Drivers that
+# have no load (dummy clock loads, unused memory outputs) are left out of the count.
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
+set unannotated 0
+set annotation [open $out_dir/annotation.rpt]
+foreach line [split [read $annotation] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq ""} {
+    incr unannotated
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+      incr unannotated
+      break
+    }
+  }
+}
+close $annotation
 
 step constraints
 
@@ -154,8 +179,10 @@ step partition
 
 # SUMMARY
 set summary [open $out_dir/summary.tsv w]
-puts $summary "design\tmode\tcorner\tsetup_ps\thold_ps\tsinks"
-puts $summary [format "%s\t%s\t%s\t%.1f\t%.1f\t%d" $design $mode $corner_tag $setup_slack $hold_slack $sink_count]
+puts $summary "design\tmode\tcorner\tsetup_ps\thold_ps\tsinks\tunannotated"
+puts $summary [format "%s\t%s\t%s\t%.1f\t%.1f\t%d\t%d" $design $mode $corner_tag $setup_slack $hold_slack $sink_count \
+  $unannotated]
 close $summary
 
-puts "flat $design $mode $corner_tag: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $sink_count clock sinks"
+puts "flat $design $mode $corner_tag: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\
+ $sink_count clock sinks, $unannotated loaded nets without parasitics"

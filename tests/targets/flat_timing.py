@@ -68,9 +68,14 @@ def main():
             design, mode, corner = summary["design"], summary["mode"], summary["corner"]
             setup = number(summary, "setup_ps", run / "summary.tsv")
             hold = number(summary, "hold_ps", run / "summary.tsv")
+            unannotated = number(summary, "unannotated", run / "summary.tsv")
         except Failed as error:
             judge(f"flat {run.name}", False, str(error))
             continue
+
+        # PARASITICS
+        judge(f"flat parasitics {design} {mode} {corner}", unannotated == 0,
+              f"{unannotated:.0f} loaded nets without parasitics (limit 0), from {run}")
 
         # SLACK
         judge(f"flat setup {design} {mode} {corner}", setup >= 0, f"{setup:+.1f} ps (limit 0), from {run}")

@@ -27,7 +27,7 @@ def rewrite_table(path, change):
 
 
 def plant_flat(good, bad):
-    """Hold at -5 ps, and one flop clocked 700 ps late."""
+    """Hold at -5 ps, 12 nets without parasitics, and one flop clocked 700 ps late."""
     for name in ("summary.tsv", "clock_sinks.tsv"):
         if not (good / name).is_file():
             raise SystemExit(f"plant: missing {good / name}")
@@ -39,6 +39,7 @@ def plant_flat(good, bad):
 
     def late_hold(rows):
         rows[0]["hold_ps"] = "-5.0"
+        rows[0]["unannotated"] = "12"
 
     def late_sink(rows):
         flop = next(row for row in rows if not row["cell"].startswith("fake"))
@@ -47,7 +48,7 @@ def plant_flat(good, bad):
 
     rewrite_table(bad / "summary.tsv", late_hold)
     rewrite_table(bad / "clock_sinks.tsv", late_sink)
-    return "hold -5 ps, one flop at 700 ps"
+    return "hold -5 ps, 12 nets without parasitics, one flop at 700 ps"
 
 
 def plant_ir(good, bad):

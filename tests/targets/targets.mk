@@ -95,6 +95,7 @@ target-checks-bad:
 	$(call expect_fail,$(TARGET_PYTHON) tests/targets/feed_points.py $(BAD_DIR)/feed.odb,feed,feed points VDD: 6[0-9] of 80)
 	python3 tests/targets/plant_reports.py flat $(FLAT_BAD_SOURCE) $(BAD_DIR)/flat
 	$(call expect_fail,python3 tests/targets/flat_timing.py $(BAD_DIR)/flat,flat,flat hold .*: -5.0 ps)
+	grep -q "^FAIL  flat parasitics .*: 12 loaded nets" $(BAD_DIR)/flat.txt
 	grep -q "^FAIL  insertion .*: 700.0 ps" $(BAD_DIR)/flat.txt
 	grep -q "^FAIL  skew " $(BAD_DIR)/flat.txt
 	python3 tests/targets/plant_reports.py ir $(TARGET_PARTITION_SIGNOFF) $(BAD_DIR)/ir
