@@ -402,6 +402,13 @@ def counters():
     program.label("var_read_wait")
     program.op(stall=1, wait_mask=1 << 4, unit=UNIT_INTEGER)
     program.exit()
+
+    # A wait on every counter, after releases below zero on all of them.
+    program.at(line_base(0x880))
+    program.label("all_waits", entry=True)
+    program.op(stall=1, wait_mask=0x3F, unit=UNIT_INTEGER)
+    program.op(stall=1, unit=UNIT_FP32_A)
+    program.exit()
     return program
 
 
@@ -512,6 +519,13 @@ def exit_reuse():
         for _ in range(5):
             program.op(stall=1, unit=UNIT_INTEGER)
         program.exit()
+
+    # An exit alone in the pipeline whose own write barrier is released late.
+    program.at(line_base(0xE50))
+    program.label("late_exit", entry=True)
+    program.op(stall=1, unit=UNIT_INTEGER, sources=(0, None, None))
+    program.op(stall=8, unit=UNIT_FP32_A, sources=(1, None, None))
+    program.exit(wr_barrier=3)
     return program
 
 
@@ -627,6 +641,52 @@ def fetch_miss():
     program.label("stray", entry=True)
     plain(6)
     program.exit()
+
+    # Warps parked on SB0. Each round's copy jumps to cold code of its own, with forward jumps,
+    # which the warps fetch only after the release. A spacer block holds one warp per
+    # partition on SB0 and exits first.
+    program.at(line_base(0x1720))
+    program.label("spacer", entry=True)
+    program.op(stall=2, unit=UNIT_LOAD_STORE, var_latency=1, wr_barrier=0, sources=(0, None, None))
+    program.op(stall=1, wait_mask=1, unit=UNIT_INTEGER, sources=(1, None, None))
+    program.exit()
+    for round_number in range(16):
+        program.at(line_base(0x1740 + round_number))
+        program.label(f"parked{round_number}", entry=True)
+        program.op(stall=2, unit=UNIT_LOAD_STORE, var_latency=1, wr_barrier=0, sources=(0, None, None))
+        program.op(stall=1, wait_mask=1, unit=UNIT_INTEGER, sources=(1, None, None))
+        plain(2)
+        cold = line_base(0x1900 + 32 * round_number + 24)
+        program.jump(cold)
+        program.at(cold)
+        for _ in range(2):
+            for _ in range(rng.randint(2, 3)):
+                program.op(stall=rng.choice((1, 1, 2)), unit=rng.choice((0, 1, 2)))
+            distance = rng.randint(2, 3)
+            program.jump(program.address + distance)
+            for _ in range(distance - 1):
+                program.op(stall=1, unit=UNIT_TENSOR, sources=(0, 0, 0))
+        plain(2)
+        program.exit()
+        # The code must lie in the cold line and the next one, which its miss prefetches.
+        if program.last >= cold + 16:
+            raise ValueError(f"parked code of round {round_number} runs past two lines")
+
+    # One cold line for the youngest warp of each round, in a set that no other code uses.
+    for round_number in range(16):
+        program.at(line_base(0x1800 + 32 * round_number + 20))
+        program.label(f"missing{round_number}", entry=True)
+        plain(3)
+        program.exit()
+
+    # A cold line whose next line is cached by the straight code.
+    program.at(line_base(0x11FF))
+    program.label("before_cached", entry=True)
+    plain(5)
+    program.exit()
+    for round_number in range(16):
+        program.at(line_base(0x1900 + 32 * round_number + 24))
+        program.label(f"cold{round_number}")
     return program
 
 

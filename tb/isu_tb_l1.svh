@@ -15,6 +15,7 @@
   longint request_log [$];
   longint request_cycle [$];
   longint line_done_cycle [longint];
+  longint line_first_beat [longint];
   bit l1_previous_valid;
   bit l1_previous_ready;
   logic [47:0] l1_previous_address;
@@ -67,6 +68,8 @@
     if (l1_queue.size() > 0 && l1_queue[0].ready <= now && chance(l1_beat_percent)) begin
       fill_valid = 1'b1;
       fill_data = line_beat(l1_queue[0].line, l1_queue[0].beats);
+      if (!line_first_beat.exists(longint'(l1_queue[0].line)))
+        line_first_beat[longint'(l1_queue[0].line)] = now;
       l1_queue[0].beats++;
       if (l1_queue[0].beats == 4) begin
         line_done_cycle[longint'(l1_queue[0].line)] = now;

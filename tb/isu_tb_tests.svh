@@ -812,6 +812,17 @@
     clear_error(32'(1) << error_bit);
     release_at(now + 2, slot, 0, 1);
     wait_done(400);
+
+    // Releases below zero on every counter of every warp, which must all stay at zero
+    wait_cycles(20);
+    for (int index = 0; index < 6 * warp_capacity; index++)
+      release_at(now + 2 + index / 2, index / 6, index % 6, 1 + index % 4);
+    wait_cycles(3 * warp_capacity + 20);
+    check_error(32'h3C, "after releases below zero in every partition");
+    clear_error(32'h3C);
+    check_error(32'h0, "after the write-one-to-clear");
+    launch(28, warp_capacity, 9);
+    wait_done(1000);
     finish_checks();
   endtask
 
@@ -888,6 +899,16 @@
       launch(1, 8, 20 + round);
     end
     wait_done(6000);
+
+    // Exits whose own write barrier is released late, with every slot wanted again
+    memory_fixed_min = 40;
+    memory_fixed_max = 80;
+    launch(11, warp_capacity, 50);
+    for (int index = 0; index < warp_capacity; index++)
+      launch(11, 1, 51 + index % 60);
+    wait_done(4000);
+    memory_fixed_min = 2;
+    memory_fixed_max = 8;
     wait_quiet(100, 2000);
     check_counters("exit_reuse");
     finish_checks();
@@ -929,6 +950,100 @@
                        request_log[first_request + index], expected[index]));
   endtask
 
+  function automatic int count_requests(longint line);
+    int count;
+    count = 0;
+    foreach (request_log[index])
+      if (request_log[index] == line)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int block_of_tag(int tag);
+    for (int index = block_tag.size() - 1; index >= 0; index--)
+      if (block_tag[index] == tag)
+        return index;
+    return -1;
+  endfunction
+
+  // Every warp but one per partition parks on SB0, and the free local warp then starts last,
+  // on a cold line that the L1 holds back. The parked warps are released at the same time and
+  // jump to cold code that arrives much sooner. Waiting on that line's buffer with no entries,
+  // they need the youngest-warp rule for their next fetches, so they finish before the
+  // youngest warp's line only if that warp waits on its line buffer and no parked warp is made
+  // to wait by its miss. Every local warp takes the youngest role in turn.
+  task automatic redirect_roles();
+    int first_block;
+    int spacer_block;
+    int last_block;
+    int parked_warps;
+    int parked_exited;
+    longint line;
+    longint cold;
+    longint released;
+    for (int round = 0; round < warps_per_partition; round++) begin
+      memory_hold_slots = '1;
+      // Each block starts in full before the next is offered, so that every partition gives
+      // the spacer its lowest free warp.
+      wait_cycles(20);
+      first_block = block_tag.size();
+      if (round > 0) begin
+        launch(18 + round, 4 * round, 70);
+        wait_started(started_warps() + 4 * round, 1000);
+      end
+      launch(17, 4, 71);
+      wait_started(started_warps() + 4, 1000);
+      if (round < warps_per_partition - 1) begin
+        launch(18 + round, 4 * (warps_per_partition - 1 - round), 72);
+        wait_started(started_warps() + 4 * (warps_per_partition - 1 - round), 1000);
+      end
+      spacer_block = block_of_tag(71);
+      last_block = block_tag.size() - 1;
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (warp_live[slot] && warp_block[slot] == spacer_block && slot / 4 != round)
+          note($sformatf("redirect roles, round %0d: the spacer took local warp %0d of partition %0d", round,
+                         slot / 4, slot % 4));
+
+      // The spacer exits and frees local warp round in every partition.
+      for (int part = 0; part < 4; part++)
+        memory_hold_slots[4 * round + part] = 1'b0;
+      while (block_exited[spacer_block] < 4 && now < block_launch[spacer_block] + 1500)
+        @(posedge clk);
+
+      // The youngest warp starts once the cold code and its next line are requested, because
+      // the L1 returns lines in request order.
+      cold = line_of(label(51 + round));
+      l1_latency_override[cold] = 150;
+      memory_hold_slots = '0;
+      released = now;
+      while ((count_requests(cold) < 4 || count_requests(cold + 1) < 4) && now < released + 500)
+        @(posedge clk);
+      if (count_requests(cold) < 4 || count_requests(cold + 1) < 4)
+        fail($sformatf("redirect roles, round %0d: lines %h and %h requested %0d and %0d times, expected 4 each",
+                       round, cold, cold + 1, count_requests(cold), count_requests(cold + 1)));
+      line = line_of(label(34 + round));
+      l1_latency_override[line] = 700;
+      launch(34 + round, 4, 73);
+      parked_warps = warp_capacity - 4;
+      parked_exited = 0;
+      while (parked_exited < parked_warps && !line_first_beat.exists(line) && now < released + 1500) begin
+        @(posedge clk);
+        parked_exited = 0;
+        for (int block = first_block; block <= last_block; block++)
+          if (block != spacer_block)
+            parked_exited += block_exited[block];
+      end
+      if (parked_exited < parked_warps) begin
+        fail($sformatf("redirect roles, round %0d: %0d of %0d parked warps exited in %0d cycles while local warp %0d waited on line %h",
+                       round, parked_exited, parked_warps, now - released, round, line));
+        report_stuck_warps();
+      end else begin
+        $display("redirect roles, round %0d: the parked warps finished in %0d cycles", round, now - released);
+      end
+      wait_done(2000);
+    end
+  endtask
+
   task automatic test_fetch_miss();
     longint demand_before [4];
     longint prefetch_before [4];
@@ -944,7 +1059,7 @@
     longint start;
     int repeats;
     longint total;
-    watchdog_limit = 12000;
+    watchdog_limit = 40000;
     bring_up();
     axi_write(REG_CONTROL, 32'h0F);
 
@@ -1021,6 +1136,18 @@
     if (request_log.size() - first_request != total)
       fail("straight code: requests and counters disagree");
 
+    // No prefetch of a cached line
+    demand_before = demand_after;
+    prefetch_before = prefetch_after;
+    launch(50, 4, 20);
+    wait_done(2000);
+    read_miss_counts(demand_after, prefetch_after);
+    for (int index = 0; index < SLOTS; index++)
+      if (warp_live[index] && block_tag[warp_block[index]] == 20 && holding[index % 4]
+          && prefetch_after[index % 4] != prefetch_before[index % 4])
+        fail($sformatf("partition %0d prefetched after a miss on line %h, whose next line it holds", index % 4,
+                       line_of(label(50))));
+
     // Jumps on every warp
     launch(3, warp_capacity, 5);
     wait_done(4000);
@@ -1029,6 +1156,9 @@
     for (int entry = 0; entry < 12; entry++)
       launch(4 + entry, warp_capacity / 12, 6 + entry);
     wait_done(5000);
+
+    // Redirect roles
+    redirect_roles();
 
     // Stray fill beat
     wait_quiet(50, 2000);
