@@ -55,3 +55,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop becomes a scan flop after synthesis, and the eight chains are stitched after global placement"
+
+# SECOND BENCH
+# The top's directed bench, which reaches the partition as dut.u_subcore0 like the main bench.
+[[extra_bench]]
+top = "isu_extra_tb"
+files = ["tb/extra/isu_extra_tb.sv"]
+plusargs = ["+test=select_order", "+test=fetch_redirect", "+test=fill_ways"]
