@@ -80,10 +80,15 @@ Macro power                   30.32 mW                    10.0 mW        fail
 
 Every check failed on its planted fault: 12.00% hold buffers, 30.00% SLVT, a
 square core (aspect, edges and utilization all fail), a 20.378 um channel, a
-flat run with hold at -5 ps and one flop clocked at 700 ps (hold, insertion
-and skew), and reports judged at 1.0%, fed on M5, with 100 mW of memories and
+flat run with hold at -5 ps, 12 loaded nets without parasitics and one flop
+clocked at 700 ps (parasitics, hold, insertion and skew), and reports judged at 1.0%, fed on M5, with 100 mW of memories and
 a top at 1.6% fed over its M9 stripes (share, total, both feeds and macro
 power).
+
+On the placed top every partition strap is joined to M7 at most 10.8 um apart
+along its length, but only half of them lie under an M8 stripe. The others
+reach M8 through M7. Sign-off feeds the partition along the whole length of
+each strap, which these stacks approach but do not equal.
 
 Utilization at synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,10 +110,10 @@ typical-only Liberty of the fakerams already gives 2.5 to 5.0 mW each at the
 workload's activity. The analysis thus took 5.62 and 5.55 mW for the data
 ways, 3.35 mW for each tag way and 6.22 mW for each buffer macro, 30.3 mW in
 all against the 10.0 mW of the plan. The r09 drop (0.769% on VDD) rests on
-three times the planned memory power, so it overstates the drop. Since
-``macro_mw`` is locked, the fix is for the limits' owner: either the figures
-become the plan's figure less the Liberty power, or the plan states its
-figures as additions.
+three times the planned memory power, so it overstates the drop. The
+``macro_mw`` figures are in the locked limits, so the change must be made
+there: either each becomes the plan's figure less the Liberty power, or the
+plan states its figures as additions to Liberty.
 
 Not run
 -------
@@ -120,7 +125,3 @@ Not run
   no report. The check fails until it does.
 * Checks on the rebuilt partition: ``build/isu_subcore/views/READY`` did not
   exist.
-* On the placed top every partition strap is joined to M7 at most 10.8 um
-  apart along its length, but only half of them lie under an M8 stripe. The
-  others reach M8 through M7. Sign-off feeds the partition along the whole
-  length of each strap, which these stacks approach but do not equal.
