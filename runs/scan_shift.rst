@@ -1,0 +1,84 @@
+Scan shift: every chain flushed on the placed top and the routed partition
+==========================================================================
+
+Sign-off does not trace scan chains, so we flush them in our own simulation
+(``make scan-shift``). The chains are first traced in the netlist from
+``scan_in[k]`` to ``scan_out[k]`` through buffers and inverters, which gives
+each chain's length in scan flops and its polarity. Every SDFH stage inverts
+and the stitcher adds no inverter, so the polarity is the parity of the length.
+The traced lengths agree with the stitcher's own lines::
+
+  [INFO FLW-0913] Stitched 6996 scan flops into 8 chains of 874, 875, 874, 875, 874, 875, 874, 875.
+  [INFO FLW-0961] Stitched 2848 spine scan flops into 8 segments of 356, 356, 356, 356, 356, 356, 356, 356 ahead of u_subcore0.
+
+The netlist is then simulated in Verilator 5.046 with cell models that Yosys
+writes from the kit's TT Liberty at run time, the bench's model of the ICG
+cell, and port-only models of the three memories. The simulation is two-state
+and zero-delay. ``scan_en`` is held at 1 from time zero, ``rst_n`` and
+``s_axi_aresetn`` are held high, every other input is low, and ``clk`` runs at
+10 ns. Each chain gets its own pseudo-random pattern of length + 64 bits, and
+every bit is checked at ``scan_out[k]`` when it leaves, exactly length cycles
+after it entered and with the chain's polarity.
+
+The routed top netlist did not exist yet, so the top ran on the netlist that
+``make scan-top-placed`` writes from ``build/isu_top/placed.odb`` (ideal clock,
+tap cells left out because they have no signal pin), with the routed partition
+netlist of r08 in all four instances::
+
+  make scan-shift SCAN_TOP_NETLIST=build/scan/isu_top_placed.v \
+    SCAN_PARTITION_NETLIST=build/isu_top/partition_r08/6_final.v
+
+Results
+-------
+
+=================== ======= ================= ======== ======= ==========
+Netlist             Chains  Length            Polarity Checked Mismatches
+=================== ======= ================= ======== ======= ==========
+isu_subcore (r08)   0 2 4 6 874               true     938     0
+isu_subcore (r08)   1 3 5 7 875               inverted 939     0
+isu_top (placed)    0 2 4 6 356 + 4 x 874     true     3,916   0
+isu_top (placed)    1 3 5 7 356 + 4 x 875     true     3,920   0
+=================== ======= ================= ======== ======= ==========
+
+Both runs end in ``SCAN SHIFT PASS``, with 7,508 bits checked in the partition
+and 31,344 at the top. The 79 spine flops on ``axi_clk`` lie on the chains, so
+the clock gate passes every edge in shift mode as intended.
+
+The planted faults of ``make scan-shift-bad`` are made at run time from the
+same netlists, and each is judged against the lengths traced before the fault.
+
+============================================ ====================================== ==========
+Fault                                        Result                                 Mismatches
+============================================ ====================================== ==========
+None                                         every chain passes                     0
+Top chain 5, a spine flop's SI moved to the  chain 5 fails, output follows latency  2,064
+SI net of the flop ahead (one stage skipped) 3,855 inverted, other chains pass
+Partition chain 2, a flop's SI tied low      chain 2 fails, output stuck at 1,      450
+                                             other chains pass
+============================================ ====================================== ==========
+
+Run times on two threads:
+
+================================ ======= ========== =========
+Run                              Compile Simulation Total
+================================ ======= ========== =========
+Partition alone, 1,830 cycles    39 s    0.0 s      41 s
+Top, 7,792 cycles                114 s   0.5 s      116 s
+``scan-shift-bad``, both faults  156 s   0.6 s      161 s
+================================ ======= ========== =========
+
+Verilator's conversion of the top takes most of the time. Hierarchical
+verilation of the partition, Verilator's own ``-O0``, ``-fno-inline`` and
+simplified cell models were each tried, and none was faster.
+
+Not checked
+-----------
+
+* The routed top netlist and the final partition views. ``make scan-shift``
+  defaults to them and fails while either is missing (for the views, until
+  ``READY`` is written).
+* Unknown values. A two-state run shows an undriven scan input as a fixed
+  level, which the pattern check catches, but not an X.
+* Shift timing. Hold across the ``axi_clk`` gate and along the chains belongs
+  to the shift mode of the sign-off's timing, not to this zero-delay run.
+* Capture. The project has no capture mode, so only shifting is simulated.
