@@ -228,6 +228,7 @@ class Tracer:
         length = 0
         inversions = 0
         flops = []
+        seen = set()
         segments = [[self.module.name, 0]]
         while True:
             stages = self.next_stages(net)
@@ -244,6 +245,9 @@ class Tracer:
                 segments = [(name, count) for name, count in segments if count]
                 return {"length": length, "inverted": inversions % 2, "segments": segments, "flops": flops}
             if kind == "flop":
+                if instance.name in seen:
+                    raise CheckError(f"{self.module.name} chain {chain} loops back to {instance.name}")
+                seen.add(instance.name)
                 flops.append(instance)
                 segments[-1][1] += 1
                 length += 1
