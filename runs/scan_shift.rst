@@ -43,9 +43,9 @@ isu_top (placed)    1 3 5 7 356 + 4 x 875     true     3,920   0
 Both runs end in ``SCAN SHIFT PASS``, with 7,508 bits checked in the partition
 and 31,344 at the top. The top's global-route database (``5_1_grt.odb``, with
 its clock tree and repair buffers, 17,709 cells against 14,999 placed) was
-written out by the same script and passes with the same lengths and
-polarities. The 79 spine flops on ``axi_clk`` lie on the chains, so
-the clock gate passes every edge in shift mode as intended.
+written out by the same script and passes with the same lengths and polarities.
+The 79 spine flops on ``axi_clk`` lie on the chains, so the clock gate passes
+every edge in shift mode as intended.
 
 The planted faults of ``make scan-shift-bad`` are made at run time from the
 same netlists, and each is judged against the lengths traced before the fault.
@@ -71,8 +71,8 @@ Top at global route              142 s   0.6 s      145 s
 ``scan-shift-bad``, both faults  156 s   0.6 s      161 s
 ================================ ======= ========== =========
 
-Verilator's conversion of the top takes most of the time, and the top at
-global route misses the 2-minute aim (the machine was also busier then). Hierarchical
+Verilator's conversion of the top takes most of the time, and the top at global
+route misses the 2-minute aim (the machine was also busier then). Hierarchical
 verilation of the partition, Verilator's own ``-O0``, ``-fno-inline`` and
 simplified cell models were each tried, and none was faster.
 
