@@ -45,7 +45,11 @@ and 31,344 at the top. The top's global-route database (``5_1_grt.odb``, with
 its clock tree and repair buffers, 17,709 cells against 14,999 placed) was
 written out by the same script and passes with the same lengths and polarities.
 The 79 spine flops on ``axi_clk`` lie on the chains, so the clock gate passes
-every edge in shift mode as intended.
+every edge in shift mode as intended. The global-route netlist was written
+with::
+
+  SCAN_DB=build/isu_top/results/asap7/isu_top/base/5_1_grt.odb \
+    SCAN_NETLIST=build/scan/isu_top_grt.v openroad -exit -no_init tests/scan/write_netlist.tcl
 
 The planted faults of ``make scan-shift-bad`` are made at run time from the
 same netlists, and each is judged against the lengths traced before the fault.
