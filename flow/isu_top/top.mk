@@ -1,5 +1,5 @@
 .PHONY: top-synth top-early top-views top-floorplan top-place top-global-route top-picture
-.PHONY: top-cts top-grt top-route top-final top-signoff
+.PHONY: top-cts top-grt top-route top-final top-bumps top-signoff
 
 # THREADS
 # Four threads while the partition is being rebuilt beside the top, eight once its views are delivered.
@@ -80,9 +80,14 @@ top-final:
 	$(TOP_FLOW) do-final do-gds
 	cp $(TOP_RESULTS)/6_final.odb build/isu_top/final.odb
 	cp $(TOP_RESULTS)/6_final.gds build/isu_top/final.gds
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_top/report_final.tcl RUN_LOG_NAME_STEM=6_9_figures
 	$(TOP_FLOW) elapsed
 
 # SIGN-OFF
+# The bump feed points of the [power] table in signoff/isu_top.toml are written from the floorplan's M9 stripes.
+top-bumps:
+	BUMP_DB=build/isu_top/floorplan.odb BUMP_FILE=build/isu_top/bumps.toml openroad -exit flow/isu_top/bumps.tcl
+
 top-signoff:
 	signoff run signoff/isu_top.toml -j 8 --out build/signoff/isu_top
 
@@ -94,3 +99,5 @@ top-picture:
 	  PICTURE_HIDE= $(TOP_PICTURE)
 	PICTURE_DB=build/isu_top/placed.odb PICTURE_FILE=runs/isu_top_placed.png PICTURE_RESOLUTION=0.25 \
 	  PICTURE_HIDE="Nets/Power Nets/Ground" $(TOP_PICTURE)
+	PICTURE_DB=build/isu_top/final.odb PICTURE_FILE=runs/isu_top_final.png PICTURE_RESOLUTION=0.5 \
+	  PICTURE_HIDE= $(TOP_PICTURE)
