@@ -642,41 +642,34 @@ def fetch_miss():
     plain(6)
     program.exit()
 
-    # Warps parked on SB0. Each round's copy jumps to cold code of its own, with forward jumps,
-    # which the warps fetch only after the release. A spacer block holds one warp per
-    # partition on SB0 and exits first.
+    # Warps parked on SB0. Each round's copy jumps to code of its own in the first three beats
+    # of a cold line, whose last beat holds the youngest warp's code. A spacer block holds one
+    # warp per partition on SB0 and exits first.
     program.at(line_base(0x1720))
     program.label("spacer", entry=True)
     program.op(stall=2, unit=UNIT_LOAD_STORE, var_latency=1, wr_barrier=0, sources=(0, None, None))
     program.op(stall=1, wait_mask=1, unit=UNIT_INTEGER, sources=(1, None, None))
     program.exit()
     for round_number in range(16):
+        cold = line_base(0x1900 + 32 * round_number + 24)
         program.at(line_base(0x1740 + round_number))
         program.label(f"parked{round_number}", entry=True)
         program.op(stall=2, unit=UNIT_LOAD_STORE, var_latency=1, wr_barrier=0, sources=(0, None, None))
         program.op(stall=1, wait_mask=1, unit=UNIT_INTEGER, sources=(1, None, None))
         plain(2)
-        cold = line_base(0x1900 + 32 * round_number + 24)
         program.jump(cold)
         program.at(cold)
-        for _ in range(2):
-            for _ in range(rng.randint(2, 3)):
-                program.op(stall=rng.choice((1, 1, 2)), unit=rng.choice((0, 1, 2)))
-            distance = rng.randint(2, 3)
-            program.jump(program.address + distance)
-            for _ in range(distance - 1):
-                program.op(stall=1, unit=UNIT_TENSOR, sources=(0, 0, 0))
-        plain(2)
+        plain(2, stall=2)
+        program.jump(cold + 4)
+        program.op(stall=1, unit=UNIT_TENSOR, sources=(0, 0, 0))
+        plain(1)
         program.exit()
-        # The code must lie in the cold line and the next one, which its miss prefetches.
-        if program.last >= cold + 16:
-            raise ValueError(f"parked code of round {round_number} runs past two lines")
 
-    # One cold line for the youngest warp of each round, in a set that no other code uses.
+    # The youngest warp of each round starts in the last beat of that round's cold line.
     for round_number in range(16):
-        program.at(line_base(0x1800 + 32 * round_number + 20))
+        program.at(line_base(0x1900 + 32 * round_number + 24) + 6)
         program.label(f"missing{round_number}", entry=True)
-        plain(3)
+        plain(1)
         program.exit()
 
     # A cold line whose next line is cached by the straight code.

@@ -3,6 +3,7 @@
     logic [47:0] line;
     longint ready;
     int beats;
+    bit paused;
   } line_request_t;
 
   line_request_t l1_queue [$];
@@ -11,11 +12,12 @@
   int l1_latency_min;
   int l1_latency_max;
   int l1_latency_override [longint];     // fixed latency of chosen lines
+  int l1_pause_beat [longint];           // chosen lines pause before this beat
+  int l1_pause_cycles;
   longint l1_requests;                   // request transfers since the last core reset
   longint request_log [$];
   longint request_cycle [$];
   longint line_done_cycle [longint];
-  longint line_first_beat [longint];
   bit l1_previous_valid;
   bit l1_previous_ready;
   logic [47:0] l1_previous_address;
@@ -50,6 +52,7 @@
     if (core_trusted && fetch_req_valid && ready) begin
       request.line = fetch_req_addr;
       request.beats = 0;
+      request.paused = 1'b0;
       if (l1_latency_override.exists(longint'(fetch_req_addr)))
         request.ready = now + l1_latency_override[longint'(fetch_req_addr)];
       else
@@ -65,11 +68,14 @@
     l1_previous_ready = ready;
     l1_previous_address = fetch_req_addr;
 
+    if (l1_queue.size() > 0 && !l1_queue[0].paused && l1_pause_beat.exists(longint'(l1_queue[0].line))
+        && l1_queue[0].beats == l1_pause_beat[longint'(l1_queue[0].line)]) begin
+      l1_queue[0].paused = 1'b1;
+      l1_queue[0].ready = now + l1_pause_cycles;
+    end
     if (l1_queue.size() > 0 && l1_queue[0].ready <= now && chance(l1_beat_percent)) begin
       fill_valid = 1'b1;
       fill_data = line_beat(l1_queue[0].line, l1_queue[0].beats);
-      if (!line_first_beat.exists(longint'(l1_queue[0].line)))
-        line_first_beat[longint'(l1_queue[0].line)] = now;
       l1_queue[0].beats++;
       if (l1_queue[0].beats == 4) begin
         line_done_cycle[longint'(l1_queue[0].line)] = now;

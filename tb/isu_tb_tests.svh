@@ -966,21 +966,21 @@
     return -1;
   endfunction
 
-  // Every warp but one per partition parks on SB0, and the free local warp then starts last,
-  // on a cold line that the L1 holds back. The parked warps are released at the same time and
-  // jump to cold code that arrives much sooner. Waiting on that line's buffer with no entries,
-  // they need the youngest-warp rule for their next fetches, so they finish before the
-  // youngest warp's line only if that warp waits on its line buffer and no parked warp is made
-  // to wait by its miss. Every local warp takes the youngest role in turn.
+  // Every warp but one per partition parks on SB0. Released, the parked warps jump into the
+  // first three beats of a cold line and wait on its line buffer with no entries. The free
+  // local warp then starts last, in the last beat of that line. The L1 sends the first three
+  // beats of each request for the line and pauses before the last, and in that pause only the
+  // youngest-warp fetch rule serves the parked warps. They must all exit before the youngest
+  // warp of their partition issues, which holds only if that warp waits on the beat it needs
+  // and no parked warp is made to wait for that beat by its miss. Every local warp takes the
+  // youngest role in turn.
   task automatic redirect_roles();
     int first_block;
     int spacer_block;
     int last_block;
-    int parked_warps;
-    int parked_exited;
-    longint line;
+    int youngest_block;
+    int youngest [4];
     longint cold;
-    longint released;
     for (int round = 0; round < warps_per_partition; round++) begin
       memory_hold_slots = '1;
       // Each block starts in full before the next is offered, so that every partition gives
@@ -1010,38 +1010,42 @@
       while (block_exited[spacer_block] < 4 && now < block_launch[spacer_block] + 1500)
         @(posedge clk);
 
-      // The youngest warp starts once the cold code and its next line are requested, because
-      // the L1 returns lines in request order.
+      // The youngest warps start once every parked warp waits on the line, so that their
+      // misses are the last before its first beat.
       cold = line_of(label(51 + round));
       l1_latency_override[cold] = 150;
+      l1_pause_beat[cold] = 3;
+      l1_pause_cycles = 250;
       memory_hold_slots = '0;
-      released = now;
-      while ((count_requests(cold) < 4 || count_requests(cold + 1) < 4) && now < released + 500)
+      while (count_requests(cold) < 4 && now < block_launch[spacer_block] + 3000)
         @(posedge clk);
-      if (count_requests(cold) < 4 || count_requests(cold + 1) < 4)
-        fail($sformatf("redirect roles, round %0d: lines %h and %h requested %0d and %0d times, expected 4 each",
-                       round, cold, cold + 1, count_requests(cold), count_requests(cold + 1)));
-      line = line_of(label(34 + round));
-      l1_latency_override[line] = 700;
+      wait_cycles(40);
       launch(34 + round, 4, 73);
-      parked_warps = warp_capacity - 4;
-      parked_exited = 0;
-      while (parked_exited < parked_warps && !line_first_beat.exists(line) && now < released + 1500) begin
-        @(posedge clk);
-        parked_exited = 0;
-        for (int block = first_block; block <= last_block; block++)
-          if (block != spacer_block)
-            parked_exited += block_exited[block];
+      wait_done(3000);
+
+      youngest_block = block_of_tag(73);
+      for (int part = 0; part < 4; part++)
+        youngest[part] = -1;
+      foreach (record_block[record])
+        if (record_block[record] == youngest_block)
+          youngest[record_slot[record] % 4] = record;
+      foreach (record_block[record]) begin
+        int part;
+        if (record_block[record] < first_block || record_block[record] > last_block || record_block[record] == spacer_block)
+          continue;
+        part = record_slot[record] % 4;
+        if (youngest[part] < 0 || record_exit[record] >= record_start[youngest[part]]) begin
+          fail($sformatf("redirect roles, round %0d: parked warp %0d exited in cycle %0d, not before the youngest warp of its partition issued in cycle %0d",
+                         round, record_slot[record], record_exit[record],
+                         youngest[part] < 0 ? NEVER : record_start[youngest[part]]));
+          break;
+        end
       end
-      if (parked_exited < parked_warps) begin
-        fail($sformatf("redirect roles, round %0d: %0d of %0d parked warps exited in %0d cycles while local warp %0d waited on line %h",
-                       round, parked_exited, parked_warps, now - released, round, line));
-        report_stuck_warps();
-      end else begin
-        $display("redirect roles, round %0d: the parked warps finished in %0d cycles", round, now - released);
-      end
-      wait_done(2000);
     end
+
+    // The last youngest warp was the last to issue in its partition, and its slot must be free.
+    launch(17, warp_capacity, 74);
+    wait_done(2000);
   endtask
 
   task automatic test_fetch_miss();

@@ -47,6 +47,7 @@
   int record_slot [$];
   int record_block [$];
   longint record_exit [$];
+  longint record_start [$];              // first operation at the port
   longint arrival_cycle [longint];       // key: record x EPOCHS + barrier number
 
   int block_tag [$];
@@ -228,6 +229,7 @@
     record_slot.push_back(slot);
     record_block.push_back(block);
     record_exit.push_back(NEVER);
+    record_start.push_back(now);
     block_member[longint'(block) * 64 + block_started[block]] = record;
     block_started[block]++;
 
@@ -442,6 +444,7 @@
     record_slot.delete();
     record_block.delete();
     record_exit.delete();
+    record_start.delete();
     arrival_cycle.delete();
     block_tag.delete();
     block_start.delete();
