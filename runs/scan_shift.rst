@@ -20,16 +20,18 @@ and zero-delay. ``scan_en`` is held at 1 from time zero, ``rst_n`` and
 every bit is checked at ``scan_out[k]`` when it leaves, exactly length cycles
 after it entered and with the chain's polarity.
 
-The top's ``6_final.v`` and the partition views were not written yet. The top
-ran on netlists written from its databases by ``tests/scan/write_netlist.tcl``,
-which leaves out tap and fill cells because they have no signal pin, with the
-routed partition netlist of r08 in all four instances. The routed one was
-written and run with::
+The top ran on its routed ``6_final.v``, the make default, with the routed
+partition netlist of r08 in all four instances, since the partition views were
+not written yet::
+
+  make scan-shift SCAN_PARTITION_NETLIST=build/isu_top/partition_r08/6_final.v
+
+Before that it ran on netlists written from its placed, global-route and
+routed databases by ``tests/scan/write_netlist.tcl``, which leaves out tap and
+fill cells because they have no signal pin. The routed one, for example::
 
   SCAN_DB=build/isu_top/results/asap7/isu_top/base/5_route.odb \
     SCAN_NETLIST=build/scan/isu_top_routed.v openroad -exit -no_init tests/scan/write_netlist.tcl
-  make scan-shift SCAN_TOP_NETLIST=build/scan/isu_top_routed.v \
-    SCAN_PARTITION_NETLIST=build/isu_top/partition_r08/6_final.v
 
 Results
 -------
@@ -39,16 +41,16 @@ Netlist             Chains  Length            Polarity Checked Mismatches
 =================== ======= ================= ======== ======= ==========
 isu_subcore (r08)   0 2 4 6 874               true     938     0
 isu_subcore (r08)   1 3 5 7 875               inverted 939     0
-isu_top (routed)    0 2 4 6 356 + 4 x 874     true     3,916   0
-isu_top (routed)    1 3 5 7 356 + 4 x 875     true     3,920   0
+isu_top (final)     0 2 4 6 356 + 4 x 874     true     3,916   0
+isu_top (final)     1 3 5 7 356 + 4 x 875     true     3,920   0
 =================== ======= ================= ======== ======= ==========
 
 Every run ends in ``SCAN SHIFT PASS``, with 7,508 bits checked in the partition
-and 31,344 at the top. The routed top has 17,709 cells, the same as at global
-route. The placed top (``make scan-top-placed``, 14,999 cells, ideal clock) and
-the top at global route pass with the same lengths and polarities. The 79 spine
-flops on ``axi_clk`` lie on the chains behind their own branch of the routed
-tree, so the clock gate passes every edge in shift mode as intended.
+and 31,344 at the top. The placed top (``make scan-top-placed``, 14,999 cells,
+ideal clock), the top at global route and the routed top (17,709 cells each)
+pass with the same lengths and polarities as ``6_final.v``. The 79 spine flops
+on ``axi_clk`` lie on the chains behind their own branch of the routed tree, so
+the clock gate passes every edge in shift mode as intended.
 
 The planted faults of ``make scan-shift-bad`` are made at run time from the
 same netlists, and each is judged against the lengths traced before the fault.
@@ -73,21 +75,24 @@ Partition alone, 1,830 cycles    39 s    0.0 s      41 s
 Top placed, 7,792 cycles         114 s   0.5 s      116 s
 Top at global route              142 s   0.6 s      145 s
 Top routed                       139 s   0.5 s      142 s
+Top ``6_final.v``                112 s   0.3 s      114 s
 ``scan-shift-bad``, placed top   156 s   0.6 s      161 s
 ``scan-shift-bad``, routed top   178 s   0.3 s      183 s
 ================================ ======= ========== =========
 
-Verilator's conversion of the top takes most of the time, and the routed top
-misses the 2-minute aim by about 20 s. Hierarchical verilation of the
-partition, Verilator's own ``-O0``, ``-fno-inline`` and simplified cell models
-were each tried, and none was faster.
+Verilator's conversion of the top takes most of the time. The top took 114 to
+145 s, as the machine's load varied, so the 2-minute aim is met only on a quiet
+machine. Hierarchical verilation of the partition, Verilator's own ``-O0``,
+``-fno-inline`` and simplified cell models were each tried, and none was
+faster.
 
 Not checked
 -----------
 
-* The top's ``6_final.v`` and the final partition views. ``make scan-shift``
-  defaults to them and fails while either is missing (for the views, until
-  ``READY`` is written).
+* The final partition views. ``make scan-shift`` defaults to
+  ``build/isu_subcore/views/6_final.v`` and fails until ``READY`` is written
+  beside it. The planted faults were run on the placed and the routed top
+  databases, not on ``6_final.v``.
 * Unknown values. A two-state run shows an undriven scan input as a fixed
   level, which the pattern check catches, but not an X.
 * Shift timing. Hold across the ``axi_clk`` gate and along the chains belongs
