@@ -115,3 +115,5 @@ subcore-picture:
 
 include flow/isu_top/top.mk
 include tests/fourstate/fourstate.mk
+include tests/scan/scan.mk
+include tests/targets/targets.mk
