@@ -2,6 +2,7 @@ PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_DIR := $(PROJECT_HOME)/flow/isu_top
 export PROJECT_HOME
 export FUNC_SDC_FILE = $(PROJECT_HOME)/constraints/isu_top_func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_HOME)/constraints/isu_top_shift.sdc
 
 export PLATFORM = asap7
 export DESIGN_NAME = isu_top
@@ -55,7 +56,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/setup.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0
+# The row beside each partition edge is left out. Its rail would lie on the partition edge, where pdngen
+# places no via, and fed from one end it dropped 44% on VSS in the port strips (run isu_top r03).
+export MACRO_ROWS_HALO_Y = 0.27
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 export IO_PLACER_H = M4 M6
@@ -66,6 +69,12 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.30
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
+
+# DESIGN REPAIR
+# Slew and capacitance are repaired 20% below their limits, since 35 pins came out up to 67 ps over the 320 ps
+# slew limit once the wires were extracted (run isu_top r03).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 # Timing repair runs in the post-tree hook, once the port budgets have been measured against the tree.

@@ -61,6 +61,7 @@ top-global-route:
 # Each stage below starts again from the database that the stage before it saved in the results folder.
 top-cts:
 	$(TOP_FLOW) do-cts
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	cp $(TOP_RESULTS)/4_cts.odb build/isu_top/cts.odb
 	$(TOP_FLOW) elapsed
 
