@@ -1,14 +1,14 @@
 source $::env(PROJECT_HOME)/flow/common/checks.tcl
 
 # SPINE SCAN SEGMENTS
-# Top chain k enters at scan_in[k], runs through the k-th of eight west-to-east stripes of spine flops and
-# then into chain k of u_subcore0, which the RTL already links through the other partitions to scan_out[k].
+# Top chain k enters at scan_in[k] and runs through chain k of u_subcore0 to u_subcore3, as the RTL links them,
+# then through the k-th of eight west-to-east stripes of spine flops to scan_out[k]. The segment goes last so
+# that no partition input is rewired, and the partitions keep the inputs that the equivalence check compares.
 # Each stripe is walked in columns about 5 um wide, up one and down the next.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 set column_width [expr {5 * $dbu}]
-set first_partition [$block findInst u_subcore0]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -40,9 +40,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  set partition_input [$first_partition findITerm "scan_in\[$chain\]"]
-  $partition_input disconnect
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set previous [$port getNet]
+  $port disconnect
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous
@@ -53,8 +53,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $output connect $previous
     }
   }
-  $partition_input connect $previous
+  $port connect $previous
   lappend lengths [llength $order]
 }
-utl::info FLW 961 "Stitched $total spine scan flops into $chain_count segments of [join $lengths {, }] ahead of u_subcore0."
+utl::info FLW 961 "Stitched $total spine scan flops into $chain_count segments of [join $lengths {, }] behind u_subcore3."
 check_timing_setup "stitched netlist"
