@@ -9,7 +9,7 @@ RTL = $(wildcard rtl/pkg/*.sv rtl/*.sv)
 .PHONY: model test ci function
 .PHONY: subcore-synth subcore-floorplan subcore-place subcore-report subcore-check subcore-check-faults
 .PHONY: subcore-early subcore-picture subcore-gate-faults
-.PHONY: subcore-cts subcore-grt subcore-route subcore-final subcore-views subcore-signoff
+.PHONY: subcore-cts subcore-grt subcore-route subcore-final subcore-views subcore-signoff subcore-report-routed
 
 model:
 	$(MAKE) -f model/model.mk model
@@ -71,14 +71,25 @@ subcore-final:
 	cp $(SUBCORE_RESULTS)/6_final.gds build/isu_subcore/final.gds
 	$(SUBCORE_FLOW) elapsed
 
-# Each timing view is written in a session of its own, with only its corner loaded.
+# Clock latency to the flops and memory clock pins, hold buffer area, SLVT share and the scan_en tree
+subcore-report-routed:
+	$(SUBCORE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_subcore/report_routed.tcl RUN_LOG_NAME_STEM=6_9_report_routed
+
+# Each timing view is written in a session of its own, with only its corner loaded. The set is written to a
+# scratch folder and moved in whole, READY included, so that the top never reads half of one.
 SUBCORE_VIEWS = build/isu_subcore/views
 subcore-views:
+	rm -rf $(SUBCORE_VIEWS).new
 	for corner in slow fast typical; do \
 	  $(SUBCORE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_subcore/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(SUBCORE_VIEWS) || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(SUBCORE_VIEWS).new || exit 1; \
 	done
-	cp $(SUBCORE_RESULTS)/6_final.v $(SUBCORE_RESULTS)/6_final.spef $(SUBCORE_RESULTS)/6_final.sdc $(SUBCORE_VIEWS)/
+	cp $(SUBCORE_RESULTS)/6_final.v $(SUBCORE_RESULTS)/6_final.spef $(SUBCORE_RESULTS)/6_final.sdc $(SUBCORE_VIEWS).new/
+	echo "commit $$(git rev-parse HEAD), written $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(SUBCORE_VIEWS).new/READY
+	rm -rf $(SUBCORE_VIEWS).old
+	if [ -d $(SUBCORE_VIEWS) ]; then mv $(SUBCORE_VIEWS) $(SUBCORE_VIEWS).old; fi
+	mv $(SUBCORE_VIEWS).new $(SUBCORE_VIEWS)
+	rm -rf $(SUBCORE_VIEWS).old
 	ls -l $(SUBCORE_VIEWS)
 
 subcore-signoff:
