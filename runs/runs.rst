@@ -42,17 +42,25 @@ routed layout of r08 is ``isu_subcore_final.png`` (``make subcore-picture SUBCOR
 Top level
 ---------
 
-The top runs use the flow in ``flow/isu_top`` on eight threads, with the four
-partitions as abstracts written from the placed partition. Their Liberty views
-are estimates from that placed database, so slack across a partition pin is an
-estimate too.
+The top runs use the flow in ``flow/isu_top``. In r01 and r02 they ran on
+eight threads, with the four partitions as abstracts written from the placed
+partition. Those Liberty views are estimates from the placed database, so
+slack across a partition pin is an estimate there too. r03 ran on four
+threads.
 
 ============ ================================ ========= ========= ============ ========== ===== ==================
 Run          Stage reached                    WNS (ps)  TNS (ps)  Hold (ps)    Overflow   DRC   Cell area (um2)
 ============ ================================ ========= ========= ============ ========== ===== ==================
 isu_top r01  synthesis, partitions boxed      n/a       n/a       n/a          n/a        n/a   1,852 (14,033 cells)
 isu_top r02  placement and global route       +21.7     0         +0.7 ideal   0          n/a   spine 10.8% used
+isu_top r03  routed and GDS, r08 views        +30.9     0         -35.1 shift  0          n/a   2,398 (17,701 cells)
 ============ ================================ ========= ========= ============ ========== ===== ==================
 
-Records: ``isu_top_r01_synthesis.rst`` and ``isu_top_r02_floorplan.rst``, with
-the pictures ``isu_top_floorplan.png`` and ``isu_top_placed.png``.
+From r03 the partitions are views written from a routed partition, r08's in
+r03. Slack from r03 on is the sign-off's, with extracted parasitics, worst
+over modes and corners. The router's own check found no marker in r03, and the
+DRC deck was not run on it.
+
+Records: ``isu_top_r01_synthesis.rst``, ``isu_top_r02_floorplan.rst`` and
+``isu_top_r03_clock_tree.rst``, with the pictures ``isu_top_floorplan.png`` and
+``isu_top_placed.png``.

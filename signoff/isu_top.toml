@@ -40,8 +40,10 @@ name = "fakeram_32x46"
 
 # POWER
 # The die is fed by flip-chip bumps over its M9 stripes, VDD and VSS on alternate stripe pairs, each rail on a
-# 43.2 um grid with 16 um pads. Each bump feeds its stripe at five points under the pad.
+# 43.2 um grid with 16 um pads. Each bump feeds its stripe at five points under the pad. Each partition draws
+# the power of its own whole sign-off run (48.5 mW in partition run r09, with typical-only memory views).
 [power]
+macro_mw.isu_subcore = 48.5
 # Written by flow/isu_top/bumps.tcl: 49 VDD and 42 VSS bumps, 16.0 um pads, 43.2 um apart on each rail.
 sources.VDD = [
   ["M9", 29.664, 3.860], ["M9", 29.664, 7.060], ["M9", 29.664, 10.260], ["M9", 29.664, 13.460], ["M9", 29.664, 16.660],
