@@ -452,6 +452,14 @@ cycle                                               clear acts once, in the firs
                                                     after its ``axi_clk`` edge
 =================================================== ===========================================
 
+Fetch select
+------------
+
+Each cycle fetch select takes one warp of the partition. It keeps the warp
+that issued last while that warp can fetch and has a free buffer entry, and
+otherwise takes the youngest warp, by start order, that can. A warp that waits
+on a line buffer, has exited or has no free entry takes no fetch slot.
+
 Single-warp rate
 ----------------
 
