@@ -80,24 +80,77 @@ the flops themselves. The skew over all 7,004 sinks is 30.4 ps at SS and 20.1
 ps at FF.
 
 The partition's tree is about 75 ps shorter than its 280 ps budget at SS. Only
-the flat figures are targets, so this needs no change inside the partition. With
-the top's 220 ps the partition sinks arrive near 425 ps, and the spine and
-AXI4-Lite registers must then be matched to that figure instead of 500 ps. The
-470 to 530 ps windows above move down with it.
+the flat figures are targets, so this needs no change inside the partition.
+The top takes up part of the difference at the partition pins (see below).
 
-Top level
----------
+Both levels
+-----------
 
-Not measured yet. The top is not routed, so there is no final netlist or SPEF
-of ``isu_top`` to time flat. The rows below are filled in from the first flat
-run of both levels, with each of the 24 memories listed by instance.
+Measured by flat run f02: the routed top isu_top r03 with the partition r08
+in all four places, which is the partition whose views the top was routed
+with. Latencies count from the ``clk`` port.
 
-========================================= =========== ============ ============
-Sinks                                     Budget (ps) SS (ps)      FF (ps)
-========================================= =========== ============ ============
-``u_subcore0`` to ``3`` clock pins        210 to 230  not measured not measured
-``u_subcore0`` to ``3`` flops             460 to 540  not measured not measured
-24 memory clock pins (32 pins)            460 to 540  not measured not measured
-Spine and west port registers             470 to 530  not measured not measured
-AXI4-Lite registers                       470 to 530  not measured not measured
-========================================= =========== ============ ============
+========================== ============ ======================= =======================
+Sinks                      Budget (ps)  SS (ps)                 FF (ps)
+========================== ============ ======================= =======================
+``u_subcore0`` clock pin   210 to 230   258.9                   159.7
+``u_subcore1`` clock pin   210 to 230   248.8                   151.6
+``u_subcore2`` clock pin   210 to 230   258.4                   159.2
+``u_subcore3`` clock pin   210 to 230   248.8                   151.6
+``u_subcore0`` flops       460 to 540   446.3 (435.1 to 457.7)  272.7 (264.4 to 282.8)
+``u_subcore1`` flops       460 to 540   435.3 (424.1 to 446.7)  264.6 (256.2 to 274.7)
+``u_subcore2`` flops       460 to 540   445.5 (434.4 to 456.9)  272.1 (263.7 to 282.2)
+``u_subcore3`` flops       460 to 540   435.4 (424.2 to 446.8)  264.7 (256.3 to 274.8)
+Spine registers (2,770)    470 to 530   441.2 (433.0 to 449.6)  257.7 (251.4 to 264.2)
+AXI4-Lite registers (78)   470 to 530   471.4 (467.3 to 475.8)  267.7 (264.4 to 272.0)
+========================== ============ ======================= =======================
+
+The 24 memories, at SS, each against the 460 to 540 ps budget of partition
+sinks:
+
+================================= ============== ============== ============== ==============
+Memory clock pin                  ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
+================================= ============== ============== ============== ==============
+``u_data_way0.u_ram/clk``         449.2          438.2          448.5          438.3
+``u_data_way1.u_ram/clk``         452.6          441.6          451.8          441.7
+``u_tag_way0.u_ram/clk``          465.5          454.5          464.8          454.6
+``u_tag_way1.u_ram/clk``          452.9          441.9          452.2          442.0
+``u_ram_high.u_macro/rclk, wclk`` 455.3, 455.7   444.3, 444.7   454.6, 454.9   444.4, 444.8
+``u_ram_low.u_macro/rclk, wclk``  459.9, 460.3   448.9, 449.3   459.2, 459.5   449.0, 449.4
+================================= ============== ============== ============== ==============
+
+And at FF:
+
+================================= ============== ============== ============== ==============
+Memory clock pin                  ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
+================================= ============== ============== ============== ==============
+``u_data_way0.u_ram/clk``         274.0          265.8          273.3          265.9
+``u_data_way1.u_ram/clk``         276.3          268.2          275.7          268.2
+``u_tag_way0.u_ram/clk``          284.5          276.3          283.9          276.4
+``u_tag_way1.u_ram/clk``          275.9          267.7          275.2          267.8
+``u_ram_high.u_macro/rclk, wclk`` 276.4, 276.8   268.2, 268.6   275.7, 276.1   268.3, 268.7
+``u_ram_low.u_macro/rclk, wclk``  280.2, 280.5   272.0, 272.3   279.5, 279.8   272.1, 272.4
+================================= ============== ============== ============== ==============
+
+Against the targets:
+
+=================================== ========== ========== ==========
+Figure                              SS         FF         Limit
+=================================== ========== ========== ==========
+Insertion, latest ``clk`` sink      496.1 ps   302.7 ps   595 ps
+Insertion, latest ``axi_clk`` sink  506.7 ps   288.9 ps   714 ps
+Skew over all 30,864 sinks          51.6 ps    33.1 ps    100 ps
+=================================== ========== ========== ==========
+
+Both targets are met at both corners. The latest sink is tag way 0 of
+``u_subcore0`` for ``clk`` and ``u_axi_slave.write_address[5]`` for
+``axi_clk``. The insertion figures are late arrivals, so they stand about 5%
+above the midway figures of the tables.
+
+The sinks do not sit in the planned windows, and they need not. The top brings
+``clk`` to the partition pins 20 to 30 ps later than planned because the
+partition's own tree is 75 ps short, and every sink then lies between 424 and
+476 ps at SS, about 55 ps earlier than the plan's 500 ps. The east pair
+(``u_subcore1`` and ``3``) is clocked 10 ps before the west pair, and the
+AXI4-Lite registers 30 ps after the spine registers, which together make most
+of the 51.6 ps of skew.
