@@ -72,21 +72,85 @@ The latest sink is the clock pin of tag way 0 at both corners. These are the
 partition's own figures from its clock pin, not the flat targets, which count
 from the top's ``clk`` port.
 
-Both levels
------------
+f02: the routed top r03 with r08
+--------------------------------
 
-Not run. The top was placed but not routed when this record was written, so
-there was no ``isu_top`` netlist and SPEF after routing to time. The table
-for both levels stays empty until then.
+The top isu_top r03 was routed with abstracts written from r08, so we timed
+it with r08's netlist and SPEF in all four places::
 
-===== ====== ============ ============ ======================== ============
-Mode  Corner Setup (ps)   Hold (ps)    Insertion, latest (ps)   Skew (ps)
-===== ====== ============ ============ ======================== ============
-func  SS     not run      not run      not run                  not run
-func  FF     not run      not run      not run                  not run
-shift SS     not run      not run
-shift FF     not run      not run
-===== ====== ============ ============ ======================== ============
+  make flat-sta FLAT_PARTITION_READY= \
+    FLAT_PARTITION_NETLIST=build/isu_top/partition_r08/6_final.v \
+    FLAT_PARTITION_SPEF=build/isu_top/partition_r08/6_final.spef
+
+Each session linked 30,864 clock sinks and left no loaded net without
+parasitics. The four took 9.5 minutes together.
+
+===== ====== ============= ========== ================== ========== ==================
+Mode  Corner Setup (ps)    Hold (ps)  Insertion (ps)     Skew (ps)  Across the pins,
+                                                                    setup / hold (ps)
+===== ====== ============= ========== ================== ========== ==================
+func  SS     -103,801.4    +17.0      496.1 (595)        51.6       -103,801.4 / +46.4
+func  FF     -114,454.0    +9.4       302.7 (595)        33.1       -114,454.0 / +12.7
+shift SS     +5,474.7      -37.1                                    +5,542.4 / +46.4
+shift FF     +5,595.9      -20.1                                    +5,696.2 / +12.7
+===== ====== ============= ========== ================== ========== ==================
+
+The flat run fails in both modes. The clock targets are met: the latest sink
+is 496.1 ps from the ``clk`` port at SS (506.7 ps of 714 on ``axi_clk``), and
+the skew over all sinks is 51.6 ps. Plainview-ISU clock budget gives each
+partition's and memory's latency from this run.
+
+Setup in func
+~~~~~~~~~~~~~
+
+Every failing setup path ends at a scan-enable pin inside a partition::
+
+  Startpoint: scan_en (input port clocked by clk)
+  Endpoint: u_subcore3/u_counters.value[2][88]$_SDFF_PP0_
+    7031 8513.1  413.9  230.1 1435.9 v place3886/Y (BUFx10_ASAP7_75t_L)
+              240534.8 80048.3 81484.2 v u_subcore3/u_counters.value[2][88]$_SDFF_PP0_/SE
+                            -103801.4   slack (VIOLATED)
+
+In r08 ``scan_en`` reaches all 6,997 scan-enable pins of a partition as one
+unbuffered net (the electrical miss of r09). The partition's own functional
+SDC holds ``scan_en`` at 0, so neither the partition's sign-off nor its
+Liberty view ever timed that net.
+The top's functional SDC leaves ``scan_en`` free, so flat timing is the first
+to drive 8.5 pF through it. The same net also makes the AXI4-Lite registers'
+scan-enable pins miss by 1,537.7 ps. The rebuilt partition has a ``scan_en``
+buffer tree, which removes the cause.
+
+To see what lies behind it we ran func once more at each corner with
+``FLAT_EXTRA_SDC`` holding ``scan_en`` at 0, a diagnostic only:
+
+====== ============ ============ =============================================
+Corner Setup (ps)   Hold (ps)    Worst path
+====== ============ ============ =============================================
+SS     +7.3         +22.2        setup inside the partition, as in f01
+FF     +148.3       +9.4         hold at ``u_ram_low`` write data, as in f01
+====== ============ ============ =============================================
+
+The worst paths of both corners are then the partition's own, at the figures
+that f01 gave alone. The flat FF hold at the buffer macro is 0.1 ps worse
+than the partition alone. Across the partition pins hold is at least
++12.7 ps, on ``exec_busy0`` through the port strip.
+
+Hold in shift
+~~~~~~~~~~~~~
+
+Both corners miss on one path::
+
+  Startpoint: s_axi_aresetn (input port clocked by clk)
+  Endpoint: u_axi_clock.u_aresetn_sync.first_stage$_DFF_P_
+                             485.3   data required time
+                            -448.2   data arrival time
+                             -37.1   slack (VIOLATED)
+
+The functional SDC removes the hold check into the first stage of the
+``s_axi_aresetn`` synchronizer, with its reason, but the shift SDC does not.
+The top's own sign-off of r03 reports the same miss (-35.1 ps at SS, -28.4 ps
+at FF), so it is not a flat effect. It belongs to the top's constraints or
+hold repair.
 
 Two dry runs proved the script on the top before it was routed. Each wrote the
 top database out as Verilog, read no top SPEF and put the r08 partition in all

@@ -88,6 +88,11 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner_tag
 read_sdc $sdc_file
 
+# Further constraints for a diagnostic run only, such as a case analysis that hides one known failure.
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  read_sdc [need_file $::env(FLAT_EXTRA_SDC)]
+}
+
 # A SPEF whose names miss the netlist leaves nets without parasitics and the slack too good. Drivers that
 # have no load (dummy clock loads, unused memory outputs) are left out of the count.
 report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
@@ -124,6 +129,26 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/hold.rpt
 report_check_types -violators -max_slew -max_capacitance > $out_dir/electrical.rpt
+
+# Paths across a partition boundary, which neither level's sign-off sees with both levels' wires.
+set boundary_setup ""
+set boundary_hold ""
+set boundary_pins {}
+foreach instance $block_instances {
+  foreach pin [get_pins $instance/*] {
+    if {[get_name $pin] ne "clk"} {
+      lappend boundary_pins $pin
+    }
+  }
+}
+if {$boundary_pins ne ""} {
+  report_checks -path_delay max -through $boundary_pins -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $out_dir/boundary_setup.rpt
+  report_checks -path_delay min -through $boundary_pins -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $out_dir/boundary_hold.rpt
+  set boundary_setup [get_property [find_timing_paths -path_delay max -through $boundary_pins] slack]
+  set boundary_hold [get_property [find_timing_paths -path_delay min -through $boundary_pins] slack]
+}
 report_tns -digits 1 > $out_dir/tns.rpt
 
 check_setup -verbose > $out_dir/check_setup.rpt
@@ -179,9 +204,9 @@ step partition
 
 # SUMMARY
 set summary [open $out_dir/summary.tsv w]
-puts $summary "design\tmode\tcorner\tsetup_ps\thold_ps\tsinks\tunannotated"
-puts $summary [format "%s\t%s\t%s\t%.1f\t%.1f\t%d\t%d" $design $mode $corner_tag $setup_slack $hold_slack $sink_count \
-  $unannotated]
+puts $summary "design\tmode\tcorner\tsetup_ps\thold_ps\tsinks\tunannotated\tboundary_setup_ps\tboundary_hold_ps"
+puts $summary [format "%s\t%s\t%s\t%.1f\t%.1f\t%d\t%d\t%s\t%s" $design $mode $corner_tag $setup_slack $hold_slack \
+  $sink_count $unannotated $boundary_setup $boundary_hold]
 close $summary
 
 puts "flat $design $mode $corner_tag: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\

@@ -80,6 +80,9 @@ def main():
         # SLACK
         judge(f"flat setup {design} {mode} {corner}", setup >= 0, f"{setup:+.1f} ps (limit 0), from {run}")
         judge(f"flat hold {design} {mode} {corner}", hold >= 0, f"{hold:+.1f} ps (limit 0), from {run}")
+        if summary.get("boundary_setup_ps") and summary.get("boundary_hold_ps"):
+            print(f"note  across the partition pins {mode} {corner}: setup "
+                  f"{float(summary['boundary_setup_ps']):+.1f} ps, hold {float(summary['boundary_hold_ps']):+.1f} ps")
         if mode != "func":
             continue
 

@@ -141,6 +141,26 @@ def main():
                     print(f"note  {master}: {len(mine)} at {min(mine):.2f} to {max(mine):.2f} mW of Liberty power, "
                           f"plan {macro_mw[master]} mW each")
 
+    # PARTITION POWER AT THE TOP
+    # The top's analysis carries the current of all four copies, each at the partition's own workload power.
+    if len(levels) == 2:
+        folder, share, report, drops, notes = levels["isu_top"]
+        partition_mw = levels["isu_subcore"][2].get("figures", {}).get("power_mw")
+        carried = report.get("figures", {}).get("macro_power_mw")
+        table = Path(folder) / "power" / "instances.tsv"
+        copies = 0
+        if table.is_file():
+            with open(table) as handle:
+                copies = sum(1 for row in csv.DictReader(handle, delimiter="\t") if row["cell"] == "isu_subcore")
+        if partition_mw is None or carried is None or copies == 0:
+            judge("partition power isu_top", False, f"no power_mw of the partition, no macro_power_mw of the top, or "
+                  f"no isu_subcore in {table}")
+        else:
+            expected = copies * partition_mw
+            judge("partition power isu_top", abs(carried - expected) <= expected * MACRO_TOLERANCE_PCT / 100,
+                  f"{carried:.2f} mW for {copies} copies (partition's own run: {copies} x {partition_mw:.2f} mW "
+                  f"+/- {MACRO_TOLERANCE_PCT:.0f}%), from {folder}/report.json")
+
     return 0 if results and all(results) else 1
 
 

@@ -52,7 +52,8 @@ def plant_flat(good, bad):
 
 
 def plant_ir(good, bad):
-    """The partition judged at 1.0%, fed on M5, with 100 mW of macro power; the top at 1.6%, fed over M9 stripes."""
+    """The partition judged at 1.0%, fed on M5, with 100 mW of macro power; the top at 1.6%, fed over M9 stripes, with
+    its partitions at no power."""
     if not (good / "report.json").is_file() or not (good / "power" / "instances.tsv").is_file():
         raise SystemExit(f"plant: missing report.json or power/instances.tsv under {good}")
     shutil.rmtree(bad, ignore_errors=True)
@@ -75,9 +76,13 @@ def plant_ir(good, bad):
     for item in ir["items"]:
         item["text"] = "1.6 % (at most 1.5)" + item["text"].split(")", 1)[1]
     ir["notes"] = ["static, with ideal supplies: VDD over its 15 pin shapes on M9; VSS over its 15 pin shapes on M9"]
-    (bad / "isu_top").mkdir(parents=True)
+    top["figures"]["macro_power_mw"] = 0.0
+    (bad / "isu_top" / "power").mkdir(parents=True)
     (bad / "isu_top" / "report.json").write_text(json.dumps(top, indent=1))
-    return "partition limit 1.0% fed on M5 with 100 mW of macros, top at 1.6% fed over its M9 pins"
+    rows = "".join(f"u_subcore{number}\tisu_subcore\t0.0\t0.0\t0.0\t0.0\n" for number in range(4))
+    (bad / "isu_top" / "power" / "instances.tsv").write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n" + rows)
+    return ("partition limit 1.0% fed on M5 with 100 mW of macros, top at 1.6% fed over its M9 pins and carrying "
+            "no partition power")
 
 
 def main():

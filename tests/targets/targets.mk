@@ -41,7 +41,8 @@ flat-sta:
 	    || { tail -5 $(FLAT_OUT)/$$run.log; echo "flat-sta FAIL: $$run"; exit 1; }; \
 	  tail -1 $(FLAT_OUT)/$$run.log; \
 	done
-	python3 tests/targets/flat_timing.py $(addprefix $(FLAT_OUT)/,$(FLAT_RUNS)) --budget | tee $(FLAT_OUT)/judged.txt
+	python3 tests/targets/flat_timing.py $(addprefix $(FLAT_OUT)/,$(FLAT_RUNS)) --budget > $(FLAT_OUT)/judged.txt; \
+	  status=$$?; cat $(FLAT_OUT)/judged.txt; exit $$status
 
 # TARGET CHECKS
 # Each check runs even when an earlier one fails, and the target fails if any did.
@@ -104,4 +105,5 @@ target-checks-bad:
 	grep -q "^FAIL  ir feed isu_subcore VDD: .* on M5" $(BAD_DIR)/ir.txt
 	grep -q "^FAIL  ir feed isu_top VDD" $(BAD_DIR)/ir.txt
 	grep -q "^FAIL  macro power isu_subcore: 100.00 mW" $(BAD_DIR)/ir.txt
+	grep -q "^FAIL  partition power isu_top: 0.00 mW for 4 copies" $(BAD_DIR)/ir.txt
 	@echo "target-checks-bad: every check failed on its planted fault"
