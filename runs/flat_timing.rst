@@ -152,6 +152,49 @@ The top's own sign-off of r03 reports the same miss (-35.1 ps at SS, -28.4 ps
 at FF), so it is not a flat effect. It belongs to the top's constraints or
 hold repair.
 
+f03: the routed top r03 with the rebuilt partition
+--------------------------------------------------
+
+Once the rebuilt partition's views were written (``READY`` of 21:11, with its
+``scan_en`` buffer tree) we ran ``make flat-sta`` with every input at its
+default. The top is still r03, routed against r08's abstracts, so its wires
+end at r08's pin positions and its trunk is balanced to r08's latency. The
+pairing is not a design that will be built, but it shows what the new
+partition changes.
+
+===== ====== ============ ========== ================== ========== ==================
+Mode  Corner Setup (ps)   Hold (ps)  Insertion (ps)     Skew (ps)  Across the pins,
+                                                                   setup / hold (ps)
+===== ====== ============ ========== ================== ========== ==================
+func  SS     -386.4       +14.6      498.7 (595)        44.9       -386.4 / +43.1
+func  FF     -56.8        +5.3       307.1 (595)        36.8       -56.8 / +5.3
+shift SS     +5,469.7     -32.3                                    +5,540.7 / +43.1
+shift FF     +5,592.2     -16.9                                    +5,694.2 / +5.3
+===== ====== ============ ========== ================== ========== ==================
+
+The buffer tree takes the func miss from -103.8 ns to -386.4 ps, but the
+path still fails. It starts at the ``scan_en`` port with 555 ps of input
+delay, runs through three spine buffers to the partition pin and then through
+the partition's five tree levels::
+
+    4   35.0   51.9   64.3 1425.4 v u_subcore1/scan_enable_root_0/Y (BUFx12_ASAP7_75t_R)
+   27   38.9  126.1   88.6 1769.1 v u_subcore1/scan_enable_1_249/Y (BUFx4_ASAP7_75t_R)
+              149.7   30.0 1799.1 v u_subcore1/u_counters.value[1][139]$_SDFF_PP0_/SE
+                           -386.4   slack (VIOLATED)
+
+The partition gives ``scan_en`` no budget in func, since its SDC holds it at
+0, while the top's functional SDC times it as a 555 ps input. Either the top
+also holds ``scan_en`` in func, with a written reason, since shift mode times
+the tree at 10 ns, or the port gets a budget that the two trees can meet.
+This is a constraint decision for the top.
+
+The hold across the pins at FF fell from +12.7 to +5.3 ps, on ``exec_busy0``
+into its port register. The port strip's delay was sized against r08's clock,
+and the new partition's tree reaches the port register later. It still
+passes, but with less margin than the 4 to 6 ps that flat timing can cost
+inside a block. The shift-mode hold miss at the synchronizer is the same as
+in f02.
+
 Two dry runs proved the script on the top before it was routed. Each wrote the
 top database out as Verilog, read no top SPEF and put the r08 partition in all
 four places.
