@@ -115,13 +115,58 @@ three times the planned memory power, so it overstates the drop. The
 there: either each becomes the plan's figure less the Liberty power, or the
 plan states its figures as additions to Liberty.
 
+Second run
+----------
+
+By 21:45 the top was routed (isu_top r03, ``build/isu_top/final.odb``) and
+the rebuilt partition had its final database (``build/isu_subcore/final.odb``
+of 21:09, with the ``scan_en`` tree and the denser straps). We ran
+``make target-checks`` on the defaults, with the flat run f03 and the top's
+sign-off report of r03. The partition's own report was being rewritten by a
+new sign-off run, so the IR check was run again by hand on r09's partition
+report and on the top's later ir run (``build/signoff/isu_top_ir03``), which
+carries the partitions' power::
+
+  PASS  hold buffers isu_top: 6.61% of cell area (limit under 10%), 2174 buffers of 158.5 um2 in 2,397.8 um2
+  PASS  SLVT share isu_top: 11.86% of 17705 cells (limit 25%), SL 2099, L 5276, R 10330
+  FAIL  ir total VDD: 3.556% = 0.769% partition + 2.787% top (limit 2.0%)
+  PASS  partition power isu_top: 194.00 mW for 4 copies (partition's own run: 4 x 48.54 mW +/- 5%)
+
+============================= ============= ============= ============== =========================
+Check                         isu_subcore   isu_top       Limit          Result
+============================= ============= ============= ============== =========================
+Hold buffers, cell area       2.52%         6.61%         under 10%      pass
+SLVT, cells                   8.96%         11.86%        at most 25%    pass
+Outline aspect                1.501:1                     1.45 to 1.55   pass
+Utilization at synthesis      56.02%                      52 to 54%      fail
+Channels                                    0.378 um (2)  at most 10 um  pass
+Partition pins fed by stacks                80 of 80      all            pass, each rail
+Flat slack (f03)                            see record    at least 0     fail, func setup and
+                                                                         shift hold
+Insertion, SS and FF (f03)                  498.7, 307.1  595 ps         pass
+Skew, SS and FF (f03)                       44.9, 36.8    100 ps         pass
+IR total VDD, VSS                           3.556%,       2%             fail
+                                            45.559%
+IR feed                       M6 pins       245 and 210   M6, sources    pass
+                                            bump points
+Macro power                   30.32 mW                    10.0 mW        fail
+Partition power at the top                  194.00 mW     4 x 48.54 mW   pass (fail in r03, which
+                                                                         carried 0 mW)
+============================= ============= ============= ============== =========================
+
+The synthesized netlist had changed since the first run (5,492.9 um2 of
+cells), which moved the utilization at synthesis from 56.04% to 56.02%.
+
+The IR total fails on both rails at the top. On VDD the top alone drops
+2.787% at ``u_subcore0``, over its own 1.5% share, once the four partitions
+draw their 194 mW. On VSS the 44.9% drop sits in the port strip at the north
+edge (``output655``), which is a grid fault of the top, not a share question.
+Sign-off's own ir check of the top fails on both as well.
+
 Not run
 -------
 
-* Every check on the routed top: ``build/isu_top/final.odb`` did not exist.
-* The flat run of both levels, and with it insertion and skew from the
-  ``clk`` port (see flat timing record).
-* The IR total per rail and the top's feed: ``build/signoff/isu_top`` holds
-  no report. The check fails until it does.
-* Checks on the rebuilt partition: ``build/isu_subcore/views/READY`` did not
-  exist.
+* The IR check on the rebuilt partition's own report: a new sign-off run had
+  emptied ``build/signoff/isu_subcore`` when the checks ran.
+* Every check on a top routed against the rebuilt partition's views: the top
+  r03 was routed against r08's.
