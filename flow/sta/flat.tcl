@@ -15,6 +15,10 @@ proc need_file {path} {
   return $path
 }
 
+proc step {name} {
+  puts [format "flat: %-12s %6.0f s" $name [expr {([clock milliseconds] - $::start) / 1000.0}]]
+}
+
 set design [setting FLAT_DESIGN]
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
@@ -52,11 +56,7 @@ foreach macro {fakeram_256x128 fakeram_32x46 fakeregfile_64x64} {
   lappend cell_libs $lib_dir/$macro.lib
 }
 
-proc step {name} {
-  puts [format "flat: %-12s %6.0f s" $name [expr {([clock milliseconds] - $::start) / 1000.0}]]
-}
 set start [clock milliseconds]
-
 suppress_msg 1212
 foreach lib $cell_libs {
   read_liberty [need_file $lib]
@@ -84,8 +84,6 @@ step parasitics
 # CONSTRAINTS
 # The SDC propagates the clocks and takes the port budgets from the mean arrival of the built tree.
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_CORNER) $corner_tag
 read_sdc $sdc_file
 
 # Further constraints for a diagnostic run only, such as a case analysis that hides one known failure.
