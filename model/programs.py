@@ -526,6 +526,26 @@ def exit_reuse():
     program.op(stall=1, unit=UNIT_INTEGER, sources=(0, None, None))
     program.op(stall=8, unit=UNIT_FP32_A, sources=(1, None, None))
     program.exit(wr_barrier=3)
+
+    # Fixed-latency work with one load in five, each reading three sources of bank 0, which
+    # keeps the variable-latency queue occupied and slow to drain.
+    program.at(line_base(0xE60))
+    program.label("queue_stream", entry=True)
+    for index in range(96):
+        if index % 5 == 3:
+            program.op(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(0, 0, 0))
+        else:
+            program.op(stall=1, unit=rng.choice((0, 1, 2)), sources=(rng.getrandbits(1), None, None))
+    program.exit()
+
+    # A store with no barrier at all, then an exit that overtakes it.
+    program.at(line_base(0xE78))
+    program.label("bare_store", entry=True)
+    program.op(stall=15, unit=UNIT_INTEGER)
+    program.op(stall=15, unit=UNIT_INTEGER)
+    program.label("bare_store_op")
+    program.op(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(1, 0, None))
+    program.exit()
     return program
 
 
@@ -680,6 +700,17 @@ def fetch_miss():
     for round_number in range(16):
         program.at(line_base(0x1900 + 32 * round_number + 24))
         program.label(f"cold{round_number}")
+
+    # A short program on a cold line whose next line is prefetched, and a third cold line
+    # entered in its last beat.
+    program.at(line_base(0x1C00))
+    program.label("busy_first", entry=True)
+    plain(2)
+    program.exit()
+    program.at(line_base(0x1C40) + 6)
+    program.label("busy_third", entry=True)
+    plain(1)
+    program.exit()
     return program
 
 

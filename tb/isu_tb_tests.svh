@@ -855,6 +855,48 @@
   endtask
 
   // 7 EXIT AND SLOT REUSE
+  // A warp issues a store with no barrier and exits while a stream of fixed-latency work and
+  // loads keeps the variable-latency queue full, so that the exit reaches the port long before
+  // the store. A launch of one warp per partition waits for the slot each time. A slot given
+  // again while the store is queued shows as a start with the old warp's store outstanding.
+  task automatic bare_store_exits();
+    longint exit_tag;
+    longint store_tag;
+    longint exit_cycle [int];
+    int overtaken;
+    int longest;
+    exit_tag = (label(14) + 1) & 64'hFFFF_FFFF;
+    store_tag = label(14) & 64'hFFFF_FFFF;
+    port_log.delete();
+    port_log_on = 1'b1;
+    launch(12, warp_capacity - 4, 90);
+    for (int round = 0; round < 12; round++) begin
+      launch(13, 4, 91 + round);
+      launch(1, 4, 103 + round);
+    end
+    wait_done(8000);
+    port_log_on = 1'b0;
+
+    overtaken = 0;
+    longest = 0;
+    foreach (port_log[index]) begin
+      if (port_log[index].address == exit_tag)
+        exit_cycle[port_log[index].slot] = port_log[index].cycle;
+      if (port_log[index].address == store_tag && exit_cycle.exists(port_log[index].slot)) begin
+        if (port_log[index].cycle - exit_cycle[port_log[index].slot] >= 20)
+          overtaken++;
+        if (int'(port_log[index].cycle - exit_cycle[port_log[index].slot]) > longest)
+          longest = int'(port_log[index].cycle - exit_cycle[port_log[index].slot]);
+        exit_cycle.delete(port_log[index].slot);
+      end
+    end
+    $display("exit_reuse: %0d of 48 stores with no barrier reached the port 20 cycles or more after their exit, at most %0d",
+             overtaken, longest);
+    if (overtaken < 8)
+      fail($sformatf("stores with no barrier: only %0d of 48 stayed queued 20 cycles past their exit, so a slot given again early may not show",
+                     overtaken));
+  endtask
+
   task automatic test_exit_reuse();
     longint start;
     longint first_follower;
@@ -909,6 +951,9 @@
     wait_done(4000);
     memory_fixed_min = 2;
     memory_fixed_max = 8;
+
+    // Exits past a queued store with no barrier
+    bare_store_exits();
     wait_quiet(100, 2000);
     check_counters("exit_reuse");
     finish_checks();
@@ -1048,6 +1093,57 @@
     wait_done(2000);
   endtask
 
+  // Every partition misses on a line whose next line is prefetched into its second line
+  // buffer, and the L1 pauses that next line before its last beat. The youngest warp then
+  // misses in the last beat of a third line while both buffers are busy. It must wait for a
+  // free buffer, which the first line leaves long before the pause ends, and not for the
+  // paused beat that its own slot would need.
+  task automatic both_buffers_busy();
+    longint first_line;
+    longint paused_line;
+    longint third_line;
+    longint limit;
+    int first_request;
+    first_line = line_of(label(67));
+    paused_line = first_line + 1;
+    third_line = line_of(label(68));
+    l1_ready_percent = 100;
+    l1_latency_override[first_line] = 150;
+    l1_pause_beat[paused_line] = 3;
+    l1_pause_cycles = 150;
+    first_request = request_log.size();
+    limit = now + 1000;
+    launch(67, 4, 75);
+    while (request_log.size() < first_request + 8 && now < limit)
+      @(posedge clk);
+    for (int index = 0; index < 8; index++) begin
+      if (first_request + index >= request_log.size()
+          || request_log[first_request + index] != (index < 4 ? first_line : paused_line)) begin
+        fail($sformatf("both buffers busy: request %0d is not for line %h, so the case is not set up", index,
+                       index < 4 ? first_line : paused_line));
+        break;
+      end
+    end
+
+    launch(68, 4, 76);
+    while (count_requests(third_line) < 4) begin
+      if (line_done_cycle.exists(paused_line)) begin
+        fail($sformatf("both buffers busy: only %0d partitions requested line %h before the paused line %h ended, although the first line %h ended in cycle %0d",
+                       count_requests(third_line), third_line, paused_line, first_line,
+                       line_done_cycle.exists(first_line) ? line_done_cycle[first_line] : NEVER));
+        break;
+      end
+      if (now > limit) begin
+        fail($sformatf("both buffers busy: line %h requested by %0d partitions only", third_line,
+                       count_requests(third_line)));
+        break;
+      end
+      @(posedge clk);
+    end
+    wait_done(2000);
+    l1_ready_percent = 85;
+  endtask
+
   task automatic test_fetch_miss();
     longint demand_before [4];
     longint prefetch_before [4];
@@ -1163,6 +1259,10 @@
 
     // Redirect roles
     redirect_roles();
+
+    // A third line while both line buffers are busy
+    wait_quiet(50, 2000);
+    both_buffers_busy();
 
     // Stray fill beat
     wait_quiet(50, 2000);
