@@ -4,8 +4,8 @@ r10: scan enable tree, denser supply straps, rebuilt partition
 The partition was built again from synthesis after the queue change in
 ``isu_var_queue`` (the fixed-latency hold ends in the cycle the queue head
 leaves), with two fixes for the failures of r09 and with the floorplan that
-keeps 0.2 um clear beside the clock pin:
-``make subcore-place subcore-cts subcore-grt subcore-route subcore-final``.
+keeps 0.2 um clear beside the clock pin
+(``make subcore-place subcore-cts subcore-grt subcore-route subcore-final``).
 Synthesis gave 43,049 cells (42,885 in r08).
 
 Scan enable tree
@@ -14,7 +14,7 @@ Scan enable tree
 In r09 ``scan_en`` drove all 6,997 scan-enable pins as one net, with 207.5 ns
 of slew at SS. Both SDCs hold ``scan_en`` by case analysis, so every
 ``repair_design`` of the flow leaves the net alone. Taking the case analysis
-off for one ``repair_design`` call was tried on r08's placement: it buffered
+off for one ``repair_design`` call was tried on r08's placement, and it buffered
 the net as a chain of 424 ``BUFx16f`` cells, 32 deep, with 1.5 ns from the
 port to the last SE pin. We build the tree ourselves instead, after detailed
 placement (``scan_enable_tree`` in ``flow/common/scan.tcl``, called from the
@@ -37,15 +37,15 @@ Supply grid
 -----------
 
 r09 failed the IR drop at the tag ways (VDD, 5.38 mV) and the buffer macros
-(VSS, 4.96 mV). The drop is local to the memories: the average drop on VDD
+(VSS, 4.96 mV). The drop is local to the memories, and the average drop on VDD
 was 0.33 mV. Each memory draws its Liberty power plus the power that the
 specification states, which at the workload was 5.6 mW for a data way, 3.35 mW
 for a tag way and 6.2 mW for a buffer half (8.0, 4.8 and 8.9 mA at 0.7 V). All
 of that current comes down from the M6 supply pins through the V5 cuts where
 the memory grid's M5 straps cross M6, at 11.8 ohm a cut and two cuts a
-crossing. With both strap layers at 5.4 um, a data way (84 um tall) met 96
-such crossings, but a tag way (11.2 um) met only 4 and a buffer half 15, so
-the tag way's 4.8 mA saw about 1.5 ohm.
+crossing. With M6 at 5.4 um and the memory M5 straps at 2.7 um, a data way (84
+um tall) met 96 such crossings, but a tag way (11.2 um) met only 4 and a
+buffer half 15, so the tag way's 4.8 mA saw about 1.5 ohm.
 
 The grid now has:
 
@@ -128,16 +128,16 @@ Memory clock pins, from the mean     +3.9 to +16.5 ps +1.5 to +7.6 ps
 
 The placement estimate after the tree was 223.9 ps mean and 20.4 ps skew at
 SS. The routed M5 trunk is faster than the estimate, and r08 measured the
-same way gave 205.4 ps and 22.5 ps. The six memories' clock pins, one by one
-at SS: data ways +8.7 and +3.9 ps, tag ways +11.7 and +6.5 ps, buffer halves
-+16.5 and +10.7 ps (both pins of each half within 0.2 ps).
+same way gave 205.4 ps and 22.5 ps. At SS the memory clock pins lie +8.7 and +3.9 ps from the mean at the data
+ways, +11.7 and +6.5 ps at the tag ways and +16.5 and +10.7 ps at the buffer
+halves, whose two pins each are within 0.2 ps of each other.
 
 Of 45,723 logic cells (6,366 um2), 2,205 are hold buffers with 161 um2, which
 is 2.5% of the cell area (2.8% in r08). SLVT cells are 9.0% of all cells.
 
-Run times on eight threads: synthesis 2 min, floorplan and placement 10 min,
-clock tree 4 min, global route 5 min, detailed route and fill 41 min, final
-stage 4 min.
+On eight threads, synthesis took 2 minutes, floorplan and placement 10, the
+clock tree 4, global routing 5, detailed routing and fill 41 and the final
+stage 4.
 
 Not done
 --------

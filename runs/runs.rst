@@ -22,6 +22,8 @@ r06   global route, stopped        -13.9     n/a       n/a          0          n
 r07   detailed route, stopped      +16.7     0         +15.0        0          n/a   9,864 (59%)
 r08   detailed route and fill      +14.3 grt 0         +15.0 grt    0          0     9,831 (58%)
 r09   sign-off on r08's layout     +7.3      0         +9.1         0          0     6,359 cells
+r10   detailed route and final     +32.6     0         +15.0 grt    0          0     9,844 (59%)
+r11   sign-off on r10's layout     +32.6     0         +7.6         0          0     6,372 cells
 ===== ============================ ========= ========= ============ ========== ===== ==================
 
 Records:
@@ -35,9 +37,11 @@ Records:
 * ``r07_macro_pin_tracks.rst``: the detailed route that stopped at memory pins between M4 tracks.
 * ``r08_routed.rst``: the rebuilt partition through detailed routing and fill.
 * ``r09_subcore_signoff.rst``: the first whole sign-off run of the partition and its four failed checks.
+* ``r10_scan_enable_and_grid.rst``: the scan enable tree, the denser supply straps and the rebuilt partition.
+* ``r11_subcore_signoff.rst``: the sign-off of the rebuilt partition, with every check passing on its own items.
 
 The placement picture is ``isu_subcore_placed.png`` (``make subcore-picture``), and the
-routed layout of r08 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).
+routed layout of r10 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).
 
 Top level
 ---------

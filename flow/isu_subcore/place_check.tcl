@@ -2,7 +2,7 @@ source $::env(PROJECT_HOME)/flow/common/checks.tcl
 source $::env(PROJECT_HOME)/flow/common/scan.tcl
 
 # SCAN ENABLE TREE
-# Leaves of 32 pins keep the SE slew near 120 ps at SS, and four loads a branch keep the long upper nets
+# Leaves of 32 pins keep the routed SE slew under 200 ps, and four loads a branch keep the long upper nets
 # short enough to need no repeaters.
 scan_enable_tree scan_en 32 4
 detailed_placement
