@@ -677,8 +677,13 @@ Scan
 All flops become scan flops after synthesis. The ASAP7 scan flop has only an
 inverted output, and the chains invert. Each partition has eight chains, about
 940 flops each at the estimated 7,500. Top chain k runs from ``scan_in[k]``
-through spine segment k, then chain k of ``u_subcore0`` to ``u_subcore3``, to
-``scan_out[k]``. Clock gates take ``scan_en`` on their test enable, and all
+through chain k of ``u_subcore0`` to ``u_subcore3``, then spine segment k, to
+``scan_out[k]``. The Statement of Work puts the spine segment first. We put it
+last because a spine segment ahead of ``u_subcore0`` rewires the partition's
+``scan_in`` pins, and the sign-off equivalence check compares every input of a
+hardened block against the synthesized netlist, with no way to name those pins
+as inserted. With the segment last, only the top's ``scan_out`` ports change
+driver, and they are declared as inserted (isu_top run r03). Clock gates take ``scan_en`` on their test enable, and all
 registers shift on the shift clock. Memories, clock gates and the divider sit
 behind wrappers.
 
@@ -695,10 +700,20 @@ Level           Signals                                 Power
                 on M5
 =============== ======================================= ========================
 
-Open figures
-------------
+RTL freeze
+----------
 
-These figures wait for runs that have not been made.
+The RTL is frozen at commit ``7e32109``, whose last change ended the queue's
+fixed-latency hold in the cycle that the head leaves (a traced loss of issue
+slots in the workload run). After the freeze an RTL change needs a reason from
+a report, a review or a failing test.
 
-* The measured latency of each partition and macro in the clock budget.
-* The cell power from the workload run, and the IR drop at each level.
+The floorplan at 53% gives these outlines. The measured latencies, power and
+drop are in the clock budget and the run records.
+
+================ ======================= ===========
+Outline          Width x height (um)     Area (um²)
+================ ======================= ===========
+``isu_subcore``  159.894 x 106.92 (1.50) 17,096
+``isu_top``      321.894 x 279.72        90,040
+================ ======================= ===========
