@@ -25,7 +25,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # V6 (V6.S.1-2-3). M8 to M9 arrays need a pitch of their own against the wire check of the GDS.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_width -pitch $mesh_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M9 pairs stand at the mesh pitch, since at twice that the partitions' current dropped 19.5 mV on VDD from the
+# bumps (run isu_top r03).
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M2 M7}

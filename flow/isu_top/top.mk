@@ -1,5 +1,5 @@
 .PHONY: top-synth top-early top-views top-floorplan top-place top-global-route top-picture
-.PHONY: top-cts top-grt top-route top-final top-bumps top-signoff
+.PHONY: top-cts top-grt top-route top-final top-eco top-bumps top-signoff
 
 # THREADS
 # Four threads while the partition is being rebuilt beside the top, eight once its views are delivered.
@@ -84,10 +84,25 @@ top-final:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_top/report_final.tcl RUN_LOG_NAME_STEM=6_9_figures
 	$(TOP_FLOW) elapsed
 
+# ECO
+# A repair round on the final database, written as its fill stage in a flow variant of its own, which then
+# goes through the final report and the GDS like the base.
+TOP_ECO_RESULTS = build/isu_top/results/asap7/isu_top/eco
+top-eco:
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/isu_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_HOLD_MARGIN=5
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.odb build/isu_top/final.odb
+	cp $(TOP_ECO_RESULTS)/6_final.gds build/isu_top/final.gds
+	$(TOP_FLOW) elapsed
+
 # SIGN-OFF
 # The bump feed points of the [power] table in signoff/isu_top.toml are written from the floorplan's M9 stripes.
+BUMP_COLUMN_PITCH ?= 43.2
+BUMP_ROW_PITCH ?= 43.2
 top-bumps:
-	BUMP_DB=build/isu_top/floorplan.odb BUMP_FILE=build/isu_top/bumps.toml openroad -exit flow/isu_top/bumps.tcl
+	BUMP_DB=build/isu_top/floorplan.odb BUMP_FILE=build/isu_top/bumps.toml BUMP_COLUMN_PITCH=$(BUMP_COLUMN_PITCH) \
+	  BUMP_ROW_PITCH=$(BUMP_ROW_PITCH) openroad -exit flow/isu_top/bumps.tcl
 
 top-signoff:
 	signoff run signoff/isu_top.toml -j 8 --out build/signoff/isu_top
