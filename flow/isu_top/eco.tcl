@@ -1,0 +1,98 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+read_sdc $::env(ECO_SOURCE)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_HOME)/flow/isu_top/layer_rc.tcl
+
+# PARASITICS
+# Repair reads the routed database's extraction, once for each corner.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# STATE BEFORE THE EDITS
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before [$net getName] [lsort [lmap term [$net getITerms] {
+    list [[$term getInst] getName] [[$term getMTerm] getName]
+  }]]
+}
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only new and resized cells may move.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    if {[dict exists $locations [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# NETS TO ROUTE AGAIN
+# A net is routed again when its pins changed or one of its cells moved.
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set terms [lsort [lmap term [$net getITerms] {
+    list [[$term getInst] getName] [[$term getMTerm] getName]
+  }]]
+  set moved 0
+  foreach term [$net getITerms] {
+    set inst_name [[$term getInst] getName]
+    if {[dict exists $locations $inst_name] && [dict get $locations $inst_name] ne [[$term getInst] getLocation]} {
+      set moved 1
+    }
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms || $moved} {
+    lappend changed $net
+  }
+}
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 990 "[llength $changed] nets to route again."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# FILL AND SUPPLY
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
