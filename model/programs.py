@@ -701,16 +701,18 @@ def fetch_miss():
         program.at(line_base(0x1900 + 32 * round_number + 24))
         program.label(f"cold{round_number}")
 
-    # A short program on a cold line whose next line is prefetched, and a third cold line
-    # entered in its last beat.
-    program.at(line_base(0x1C00))
-    program.label("busy_first", entry=True)
-    plain(2)
-    program.exit()
-    program.at(line_base(0x1C40) + 6)
-    program.label("busy_third", entry=True)
-    plain(1)
-    program.exit()
+    # For each round, a short program on a cold line whose next line is prefetched, and a
+    # third cold line entered in its last beat.
+    for round_number in range(16):
+        first = line_base(0x2000 + 64 * round_number)
+        program.at(first)
+        program.label(f"busy_first{round_number}", entry=True)
+        plain(2)
+        program.exit()
+        program.at(first + 32 * 8 + 6)
+        program.label(f"busy_third{round_number}", entry=True)
+        plain(1)
+        program.exit()
     return program
 
 

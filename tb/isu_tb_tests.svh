@@ -1097,50 +1097,80 @@
   // buffer, and the L1 pauses that next line before its last beat. The youngest warp then
   // misses in the last beat of a third line while both buffers are busy. It must wait for a
   // free buffer, which the first line leaves long before the pause ends, and not for the
-  // paused beat that its own slot would need.
+  // paused beat that its own slot would need. Warps parked on SB0 below it make every local
+  // warp take the youngest role in turn, and in the first round a spacer below the first
+  // warp exits to leave local warp 0 to the youngest.
   task automatic both_buffers_busy();
     longint first_line;
     longint paused_line;
     longint third_line;
     longint limit;
     int first_request;
-    first_line = line_of(label(67));
-    paused_line = first_line + 1;
-    third_line = line_of(label(68));
+    int parked;
+    int spacer_block;
+    int youngest_block;
     l1_ready_percent = 100;
-    l1_latency_override[first_line] = 150;
-    l1_pause_beat[paused_line] = 3;
-    l1_pause_cycles = 150;
-    first_request = request_log.size();
-    limit = now + 1000;
-    launch(67, 4, 75);
-    while (request_log.size() < first_request + 8 && now < limit)
-      @(posedge clk);
-    for (int index = 0; index < 8; index++) begin
-      if (first_request + index >= request_log.size()
-          || request_log[first_request + index] != (index < 4 ? first_line : paused_line)) begin
-        fail($sformatf("both buffers busy: request %0d is not for line %h, so the case is not set up", index,
-                       index < 4 ? first_line : paused_line));
-        break;
+    l1_pause_cycles = 60;
+    for (int round = 0; round < warps_per_partition; round++) begin
+      first_line = line_of(label(67 + 2 * round));
+      paused_line = first_line + 1;
+      third_line = line_of(label(68 + 2 * round));
+      l1_latency_override[first_line] = 150;
+      l1_pause_beat[paused_line] = 3;
+      memory_hold_slots = '1;
+      parked = round == 0 ? 4 : 4 * (round - 1);
+      spacer_block = block_tag.size();
+      // The slots of the last round are given back a few cycles after its exits.
+      wait_cycles(30);
+      if (parked > 0) begin
+        launch(17, parked, 77);
+        wait_started(started_warps() + parked, 1000);
+        wait_cycles(20);
       end
-    end
 
-    launch(68, 4, 76);
-    while (count_requests(third_line) < 4) begin
-      if (line_done_cycle.exists(paused_line)) begin
-        fail($sformatf("both buffers busy: only %0d partitions requested line %h before the paused line %h ended, although the first line %h ended in cycle %0d",
-                       count_requests(third_line), third_line, paused_line, first_line,
-                       line_done_cycle.exists(first_line) ? line_done_cycle[first_line] : NEVER));
-        break;
+      first_request = request_log.size();
+      limit = now + 1000;
+      launch(67 + 2 * round, 4, 75);
+      while (request_log.size() < first_request + 8 && now < limit)
+        @(posedge clk);
+      for (int index = 0; index < 8; index++) begin
+        if (first_request + index >= request_log.size()
+            || request_log[first_request + index] != (index < 4 ? first_line : paused_line)) begin
+          fail($sformatf("both buffers busy, round %0d: request %0d is not for line %h, so the case is not set up",
+                         round, index, index < 4 ? first_line : paused_line));
+          break;
+        end
       end
-      if (now > limit) begin
-        fail($sformatf("both buffers busy: line %h requested by %0d partitions only", third_line,
-                       count_requests(third_line)));
-        break;
+      if (round == 0) begin
+        memory_hold_slots = '0;
+        while (block_exited[spacer_block] < 4 && now < limit)
+          @(posedge clk);
+        wait_cycles(30);
       end
-      @(posedge clk);
+
+      launch(68 + 2 * round, 4, 76);
+      while (count_requests(third_line) < 4) begin
+        if (line_done_cycle.exists(paused_line)) begin
+          fail($sformatf("both buffers busy, round %0d: only %0d partitions requested line %h before the paused line %h ended, although the first line %h ended in cycle %0d",
+                         round, count_requests(third_line), third_line, paused_line, first_line,
+                         line_done_cycle.exists(first_line) ? line_done_cycle[first_line] : NEVER));
+          break;
+        end
+        if (now > limit) begin
+          fail($sformatf("both buffers busy, round %0d: line %h requested by %0d partitions only", round, third_line,
+                         count_requests(third_line)));
+          break;
+        end
+        @(posedge clk);
+      end
+      youngest_block = block_of_tag(76);
+      foreach (record_block[record])
+        if (record_block[record] == youngest_block && record_slot[record] / 4 != round)
+          note($sformatf("both buffers busy, round %0d: the youngest warp took local warp %0d of partition %0d", round,
+                         record_slot[record] / 4, record_slot[record] % 4));
+      memory_hold_slots = '0;
+      wait_done(2000);
     end
-    wait_done(2000);
     l1_ready_percent = 85;
   endtask
 
