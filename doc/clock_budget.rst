@@ -55,54 +55,55 @@ every latency that passes near them are estimates.
 Partition
 ---------
 
-Measured by flat run f01 (the routed partition r08 timed alone, with its own
+Measured by flat run f05 (the delivered partition timed alone, with its own
 constraints), from the partition's ``clk`` pin.
 
 ====================================== ======== ======================= =======================
 Sinks                                  Budget   SS (ps)                 FF (ps)
 ====================================== ======== ======================= =======================
-6,996 flops                            250-310  205.4 (194.2 to 216.8)  121.2 (112.8 to 131.3)
-``u_data_way0.u_ram/clk``              250-310  208.3                   122.4
-``u_data_way1.u_ram/clk``              250-310  211.7                   124.7
-``u_tag_way0.u_ram/clk``               250-310  224.6                   132.9
-``u_tag_way1.u_ram/clk``               250-310  212.0                   124.3
-``u_ram_high.u_macro/rclk``, ``wclk``  250-310  214.4, 214.8            124.8, 125.2
-``u_ram_low.u_macro/rclk``, ``wclk``   250-310  219.0, 219.4            128.6, 128.9
+6,996 flops                            250-310  211.1 (201.2 to 226.9)  124.5 (117.7 to 136.4)
+``u_data_way0.u_ram/clk``              250-310  219.8                   129.5
+``u_data_way1.u_ram/clk``              250-310  215.0                   126.0
+``u_tag_way0.u_ram/clk``               250-310  222.8                   130.6
+``u_tag_way1.u_ram/clk``               250-310  217.6                   127.0
+``u_ram_high.u_macro/rclk``, ``wclk``  250-310  227.4, 227.6            132.1, 132.1
+``u_ram_low.u_macro/rclk``, ``wclk``   250-310  221.8, 221.7            129.1, 129.1
 ====================================== ======== ======================= =======================
 
 These figures count from the ``clk`` port through the ``BUFx4`` driving cell
 that the partition's SDC assumes, which brings the clock to the input of the
-root buffer (``clkbuf_0_clk``) 21 ps after the port at SS. Flat, the top's own
-buffer drives the pin, and the latency is counted from that root input.
+root buffer (``clkbuf_0_clk``) about 21 ps after the port at SS. Flat, the
+top's own buffer drives the pin.
 
-The memories lie 3 to 19 ps after the flops' mean at SS, within the spread of
-the flops themselves. The skew over all 7,004 sinks is 30.4 ps at SS and 20.1
-ps at FF.
+The memories lie 4 to 17 ps after the flops' mean at SS, within the spread of
+the flops themselves. The skew over all 7,004 sinks is 26.4 ps at SS and 18.7
+ps at FF. The partition r08 (run f01) had a mean of 205.4 ps and 30.4 ps of
+skew.
 
-The partition's tree is about 75 ps shorter than its 280 ps budget at SS. Only
+The partition's tree is about 70 ps shorter than its 280 ps budget at SS. Only
 the flat figures are targets, so this needs no change inside the partition.
 The top takes up part of the difference at the partition pins (see below).
 
 Both levels
 -----------
 
-Measured by flat run f02: the routed top isu_top r03 with the partition r08
-in all four places, which is the partition whose views the top was routed
+Measured by flat run f04: the routed top isu_top r04 with the delivered
+partition views in all four places, the pairing that the top was routed
 with. Latencies count from the ``clk`` port.
 
 ========================== ============ ======================= =======================
 Sinks                      Budget (ps)  SS (ps)                 FF (ps)
 ========================== ============ ======================= =======================
-``u_subcore0`` clock pin   210 to 230   258.9                   159.7
-``u_subcore1`` clock pin   210 to 230   248.8                   151.6
-``u_subcore2`` clock pin   210 to 230   258.4                   159.2
-``u_subcore3`` clock pin   210 to 230   248.8                   151.6
-``u_subcore0`` flops       460 to 540   446.3 (435.1 to 457.7)  272.7 (264.4 to 282.8)
-``u_subcore1`` flops       460 to 540   435.3 (424.1 to 446.7)  264.6 (256.2 to 274.7)
-``u_subcore2`` flops       460 to 540   445.5 (434.4 to 456.9)  272.1 (263.7 to 282.2)
-``u_subcore3`` flops       460 to 540   435.4 (424.2 to 446.8)  264.7 (256.3 to 274.8)
-Spine registers (2,770)    470 to 530   441.2 (433.0 to 449.6)  257.7 (251.4 to 264.2)
-AXI4-Lite registers (78)   470 to 530   471.4 (467.3 to 475.8)  267.7 (264.4 to 272.0)
+``u_subcore0`` clock pin   210 to 230   274.1                   165.1
+``u_subcore1`` clock pin   210 to 230   262.4                   154.4
+``u_subcore2`` clock pin   210 to 230   274.2                   165.2
+``u_subcore3`` clock pin   210 to 230   262.6                   154.6
+``u_subcore0`` flops       460 to 540   463.4 (453.5 to 479.1)  279.8 (273.0 to 291.7)
+``u_subcore1`` flops       460 to 540   451.4 (441.4 to 467.1)  269.0 (262.2 to 280.9)
+``u_subcore2`` flops       460 to 540   463.5 (453.6 to 479.3)  279.9 (273.1 to 291.8)
+``u_subcore3`` flops       460 to 540   451.6 (441.6 to 467.3)  269.2 (262.4 to 281.1)
+Spine registers (2,770)    470 to 530   458.4 (448.4 to 468.3)  268.6 (261.8 to 276.3)
+AXI4-Lite registers (78)   470 to 530   498.0 (495.0 to 501.6)  284.0 (281.4 to 287.4)
 ========================== ============ ======================= =======================
 
 The 24 memories, at SS, each against the 460 to 540 ps budget of partition
@@ -111,12 +112,12 @@ sinks:
 ================================= ============== ============== ============== ==============
 Memory clock pin                  ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
 ================================= ============== ============== ============== ==============
-``u_data_way0.u_ram/clk``         449.2          438.2          448.5          438.3
-``u_data_way1.u_ram/clk``         452.6          441.6          451.8          441.7
-``u_tag_way0.u_ram/clk``          465.5          454.5          464.8          454.6
-``u_tag_way1.u_ram/clk``          452.9          441.9          452.2          442.0
-``u_ram_high.u_macro/rclk, wclk`` 455.3, 455.7   444.3, 444.7   454.6, 454.9   444.4, 444.8
-``u_ram_low.u_macro/rclk, wclk``  459.9, 460.3   448.9, 449.3   459.2, 459.5   449.0, 449.4
+``u_data_way0.u_ram/clk``         472.0          460.0          472.2          460.2
+``u_data_way1.u_ram/clk``         467.3          455.2          467.4          455.4
+``u_tag_way0.u_ram/clk``          475.0          463.0          475.2          463.2
+``u_tag_way1.u_ram/clk``          469.8          457.8          470.0          458.0
+``u_ram_high.u_macro/rclk, wclk`` 479.7, 479.8   467.7, 467.8   479.9, 480.0   467.9, 468.0
+``u_ram_low.u_macro/rclk, wclk``  474.0, 474.0   462.0, 462.0   474.2, 474.2   462.2, 462.2
 ================================= ============== ============== ============== ==============
 
 And at FF:
@@ -124,12 +125,12 @@ And at FF:
 ================================= ============== ============== ============== ==============
 Memory clock pin                  ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
 ================================= ============== ============== ============== ==============
-``u_data_way0.u_ram/clk``         274.0          265.8          273.3          265.9
-``u_data_way1.u_ram/clk``         276.3          268.2          275.7          268.2
-``u_tag_way0.u_ram/clk``          284.5          276.3          283.9          276.4
-``u_tag_way1.u_ram/clk``          275.9          267.7          275.2          267.8
-``u_ram_high.u_macro/rclk, wclk`` 276.4, 276.8   268.2, 268.6   275.7, 276.1   268.3, 268.7
-``u_ram_low.u_macro/rclk, wclk``  280.2, 280.5   272.0, 272.3   279.5, 279.8   272.1, 272.4
+``u_data_way0.u_ram/clk``         284.7          273.9          284.8          274.1
+``u_data_way1.u_ram/clk``         281.3          270.5          281.4          270.7
+``u_tag_way0.u_ram/clk``          285.9          275.1          286.0          275.3
+``u_tag_way1.u_ram/clk``          282.3          271.5          282.4          271.7
+``u_ram_high.u_macro/rclk, wclk`` 287.3, 287.4   276.5, 276.6   287.4, 287.5   276.7, 276.8
+``u_ram_low.u_macro/rclk, wclk``  284.4, 284.3   273.6, 273.6   284.5, 284.5   273.8, 273.7
 ================================= ============== ============== ============== ==============
 
 Against the targets:
@@ -137,20 +138,19 @@ Against the targets:
 =================================== ========== ========== ==========
 Figure                              SS         FF         Limit
 =================================== ========== ========== ==========
-Insertion, latest ``clk`` sink      496.1 ps   302.7 ps   595 ps
-Insertion, latest ``axi_clk`` sink  506.7 ps   288.9 ps   714 ps
-Skew over all 30,864 sinks          51.6 ps    33.1 ps    100 ps
+Insertion, latest ``clk`` sink      511.0 ps   310.7 ps   595 ps
+Insertion, latest ``axi_clk`` sink  533.7 ps   305.2 ps   714 ps
+Skew over all 30,864 sinks          60.2 ps    30.0 ps    100 ps
 =================================== ========== ========== ==========
 
-Both targets are met at both corners. The latest sink is tag way 0 of
-``u_subcore0`` for ``clk`` and ``u_axi_slave.write_address[5]`` for
-``axi_clk``. The insertion figures are late arrivals, so they stand about 5%
-above the midway figures of the tables.
+Both targets are met at both corners. The latest ``clk`` sink is a buffer
+control flop of ``u_subcore2`` (``u_ibuf.control[1][32]``), and the latest
+``axi_clk`` sink is ``u_axi_slave.s_axi_rdata[22]``. The insertion figures are
+late arrivals, so they stand about 5% above the midway figures of the tables.
 
 The sinks do not sit in the planned windows, and they need not. The top brings
-``clk`` to the partition pins 20 to 30 ps later than planned because the
-partition's own tree is 75 ps short, and every sink then lies between 424 and
-476 ps at SS, about 55 ps earlier than the plan's 500 ps. The east pair
-(``u_subcore1`` and ``3``) is clocked 10 ps before the west pair, and the
-AXI4-Lite registers 30 ps after the spine registers, which together make most
-of the 51.6 ps of skew.
+``clk`` to the partition pins 30 to 45 ps later than planned, and the sinks
+then lie between 441 and 502 ps at SS. The east pair (``u_subcore1`` and
+``3``) is clocked 12 ps before the west pair, and the AXI4-Lite registers
+40 ps after the spine registers. Those two offsets make the 60.2 ps of skew.
+The top routed against r08's views (run f02) gave 51.6 ps and 496.1 ps.
