@@ -195,6 +195,50 @@ passes, but with less margin than the 4 to 6 ps that flat timing can cost
 inside a block. The shift-mode hold miss at the synchronizer is the same as
 in f02.
 
+f04: the routed top r04 with the delivered partition
+----------------------------------------------------
+
+The top r04 was routed against the delivered partition's views, so
+``make flat-sta`` with every input at its default times the design as it will
+be built. The four sessions took 10 minutes.
+
+===== ====== ============ ========== ================== ========== ==================
+Mode  Corner Setup (ps)   Hold (ps)  Insertion (ps)     Skew (ps)  Across the pins,
+                                                                   setup / hold (ps)
+===== ====== ============ ========== ================== ========== ==================
+func  SS     -400.7       -13.4      511.0 (595)        60.2       -400.7 / +46.4
+func  FF     -66.8        -0.2       310.7 (595)        30.0       -66.8 / +24.4
+shift SS     +5,484.1     -6.4                                     +5,595.1 / +46.4
+shift FF     +5,639.1     -4.8                                     +5,777.1 / +24.4
+===== ====== ============ ========== ================== ========== ==================
+
+Three faults remain:
+
+* Setup in func fails on the ``scan_en`` paths into the partitions' tree, as
+  in f03 (-400.7 ps at ``u_subcore3/u_counters.value[1][139]``).
+* Hold in func now fails on ``scan_en`` into the spine's scan-enable pins
+  (-13.4 ps at ``u_fill_router.partition_fill_data[59]``). Both go away if the
+  top's functional SDC holds ``scan_en`` as the partition's does.
+* Hold in shift at the ``s_axi_aresetn`` synchronizer is down from -37.1 to
+  -6.4 ps, and still fails.
+
+The run also fails its parasitics check: 32 loaded nets have none. They are
+the eight ``scan_out`` nets and the nets around them (``output1075`` to
+``1082``, ``place3669`` to ``3675``, ``u_subcore3/output705`` to ``712``).
+The top's netlist names the output buffers' nets ``\scan_out[0]1074`` and so
+on, and its SPEF writes ``scan_out[0]1074`` without escaping the brackets, so
+``sta`` reads it as a different name. Only scan paths are affected, but the
+shift figures above lack those wires. Paths across the partition pins hold at
++24.4 ps at FF, up from +5.3 ps in f03.
+
+f05: the delivered partition alone
+----------------------------------
+
+``make flat-sta FLAT_DESIGN=isu_subcore FLAT_RUNS="func_slow func_fast"`` on
+the delivered views gave setup +32.6 ps and hold +34.9 ps at SS, and +283.2
+and +11.6 ps at FF. The setup equals the partition's sign-off r11. Its clock
+latencies are in Plainview-ISU clock budget.
+
 Two dry runs proved the script on the top before it was routed. Each wrote the
 top database out as Verilog, read no top SPEF and put the r08 partition in all
 four places.
