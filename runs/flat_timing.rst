@@ -217,7 +217,7 @@ Three faults remain:
 * Setup in func fails on the ``scan_en`` paths into the partitions' tree, as
   in f03 (-400.7 ps at ``u_subcore3/u_counters.value[1][139]``).
 * Hold in func now fails on ``scan_en`` into the spine's scan-enable pins
-  (-13.4 ps at ``u_fill_router.partition_fill_data[59]``). Both go away if the
+  (-13.4 ps at ``u_fill_router.partition_fill_data[59]``). Both leave func timing if the
   top's functional SDC holds ``scan_en`` as the partition's does.
 * Hold in shift at the ``s_axi_aresetn`` synchronizer is down from -37.1 to
   -6.4 ps, and still fails.

@@ -163,10 +163,41 @@ draw their 194 mW. On VSS the 44.9% drop sits in the port strip at the north
 edge (``output655``), which is a grid fault of the top, not a share question.
 Sign-off's own ir check of the top fails on both as well.
 
+Third run
+---------
+
+The top r04, routed against the delivered partition's views, reached its
+final database at 21:59, and the partition's sign-off r11 had written its
+report. ``make target-checks`` ran on the defaults, with the flat run f04 and
+the top's ir run on r03 (``build/signoff/isu_top_ir03``), since r04 had no
+sign-off report yet.
+
+============================= ============= ============= ============== =========================
+Check                         isu_subcore   isu_top       Limit          Result
+============================= ============= ============= ============== =========================
+Hold buffers, cell area       2.52%         7.79%         under 10%      pass
+SLVT, cells                   8.96%         11.62%        at most 25%    pass
+Outline aspect and edges      1.501:1                     1.45 to 1.55   pass
+Utilization at synthesis      56.02%                      52 to 54%      fail
+Channels                                    0.378 um (2)  at most 10 um  pass
+Partition pins fed by stacks                156 of 156,   all            pass
+                                            160 of 160
+Flat slack and parasitics                   see f04       at least 0     fail
+Insertion, SS and FF (f04)                  511.0, 310.7  595 ps         pass
+Skew, SS and FF (f04)                       60.2, 30.0    100 ps         pass
+IR total VDD, VSS             0.315%,       2.787%,       2%             fail (top from r03)
+                              0.300%        44.850%
+IR feed                       39 and 40 M6  245 and 210   M6, sources    pass
+                              pins          bump points
+Macro power                   30.38 mW                    10.0 mW        fail
+Partition power at the top                  194.00 mW     4 x 48.44 mW   pass
+============================= ============= ============= ============== =========================
+
+Against r11 the IR total is 3.102% on VDD, where the top's own 2.787% alone
+is over the 2% rail limit.
+
 Not run
 -------
 
-* The IR check on the rebuilt partition's own report: a new sign-off run had
-  emptied ``build/signoff/isu_subcore`` when the checks ran.
-* Every check on a top routed against the rebuilt partition's views: the top
-  r03 was routed against r08's.
+* The IR check on the top r04: it had no sign-off report when the checks ran,
+  so the top's figures are from its ir run on r03.
