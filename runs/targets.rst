@@ -82,7 +82,7 @@ Every check failed on its planted fault: 12.00% hold buffers, 30.00% SLVT, a
 square core (aspect, edges and utilization all fail), a 20.378 um channel, a
 flat run with hold at -5 ps, 12 loaded nets without parasitics and one flop
 clocked at 700 ps (parasitics, hold, insertion and skew), and reports judged at 1.0%, fed on M5, with 100 mW of memories and
-a top at 1.6% fed over its M9 stripes (share, total, both feeds and macro
+a top at 2.5% fed over its M9 stripes (share, total, both feeds and macro
 power).
 
 On the placed top every partition strap is joined to M7 at most 10.8 um apart

@@ -76,14 +76,14 @@ def plant_channel(db, block):
 
 
 def plant_feed(db, block):
-    """Moves the south-west partition half a strap pitch north, off the top's via stacks."""
+    """Moves the south-west partition 1 um north, off the top's via stacks. No strap pitch is a divisor of 1 um."""
     inst = block.findInst("u_subcore2")
     if inst is None:
         raise SystemExit("plant: no u_subcore2")
     x, y = inst.getLocation()
     inst.setPlacementStatus("PLACED")
-    inst.setLocation(x, y + int(2.7 * block.getDbUnitsPerMicron()))
-    return "u_subcore2 moved 2.7 um north"
+    inst.setLocation(x, y + block.getDbUnitsPerMicron())
+    return "u_subcore2 moved 1 um north"
 
 
 FAULTS = {"hold": plant_hold, "slvt": plant_slvt, "outline": plant_outline, "channel": plant_channel,

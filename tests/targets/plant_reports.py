@@ -52,7 +52,7 @@ def plant_flat(good, bad):
 
 
 def plant_ir(good, bad):
-    """The partition judged at 1.0%, fed on M5, with 100 mW of macro power; the top at 1.6%, fed over M9 stripes, with
+    """The partition judged at 1.0%, fed on M5, with 100 mW of macro power; the top at 2.5%, fed over M9 stripes, with
     its partitions at no power."""
     if not (good / "report.json").is_file() or not (good / "power" / "instances.tsv").is_file():
         raise SystemExit(f"plant: missing report.json or power/instances.tsv under {good}")
@@ -62,6 +62,8 @@ def plant_ir(good, bad):
     partition = json.loads(json.dumps(report))
     ir = partition["checks"]["ir"]
     for item in ir["items"]:
+        if not item["name"].startswith("drop/"):
+            continue
         value = item["text"].split(" %")[0]
         item["text"] = f"{value} % (at most 1.0)" + item["text"].split(")", 1)[1]
     ir["notes"] = [note.replace(" on M6", " on M5") for note in ir["notes"]]
@@ -73,15 +75,16 @@ def plant_ir(good, bad):
     top = json.loads(json.dumps(report))
     top["name"] = top["top"] = "isu_top"
     ir = top["checks"]["ir"]
+    ir["items"] = [item for item in ir["items"] if item["name"].startswith("drop/")]
     for item in ir["items"]:
-        item["text"] = "1.6 % (at most 1.5)" + item["text"].split(")", 1)[1]
+        item["text"] = "2.5 % (at most 1.5)" + item["text"].split(")", 1)[1]
     ir["notes"] = ["static, with ideal supplies: VDD over its 15 pin shapes on M9; VSS over its 15 pin shapes on M9"]
     top["figures"]["macro_power_mw"] = 0.0
     (bad / "isu_top" / "power").mkdir(parents=True)
     (bad / "isu_top" / "report.json").write_text(json.dumps(top, indent=1))
     rows = "".join(f"u_subcore{number}\tisu_subcore\t0.0\t0.0\t0.0\t0.0\n" for number in range(4))
     (bad / "isu_top" / "power" / "instances.tsv").write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n" + rows)
-    return ("partition limit 1.0% fed on M5 with 100 mW of macros, top at 1.6% fed over its M9 pins and carrying "
+    return ("partition limit 1.0% fed on M5 with 100 mW of macros, top at 2.5% fed over its M9 pins and carrying "
             "no partition power")
 
 

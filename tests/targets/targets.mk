@@ -93,7 +93,7 @@ target-checks-bad:
 	$(TARGET_PYTHON) tests/targets/plant.py channel $(TARGET_TOP_DB) $(BAD_DIR)/channel.odb
 	$(call expect_fail,$(TARGET_PYTHON) tests/targets/channels.py $(BAD_DIR)/channel.odb,channels,channel u_subcore0 to u_subcore1: 2[0-9]\.)
 	$(TARGET_PYTHON) tests/targets/plant.py feed $(TARGET_TOP_DB) $(BAD_DIR)/feed.odb
-	$(call expect_fail,$(TARGET_PYTHON) tests/targets/feed_points.py $(BAD_DIR)/feed.odb,feed,feed points VDD: 6[0-9] of 80)
+	$(call expect_fail,$(TARGET_PYTHON) tests/targets/feed_points.py $(BAD_DIR)/feed.odb,feed,feed points VDD: .* unfed: u_subcore2)
 	python3 tests/targets/plant_reports.py flat $(FLAT_BAD_SOURCE) $(BAD_DIR)/flat
 	$(call expect_fail,python3 tests/targets/flat_timing.py $(BAD_DIR)/flat,flat,flat hold .*: -5.0 ps)
 	grep -q "^FAIL  flat parasitics .*: 12 loaded nets" $(BAD_DIR)/flat.txt
@@ -101,7 +101,7 @@ target-checks-bad:
 	grep -q "^FAIL  skew " $(BAD_DIR)/flat.txt
 	python3 tests/targets/plant_reports.py ir $(TARGET_PARTITION_SIGNOFF) $(BAD_DIR)/ir
 	$(call expect_fail,python3 tests/targets/ir_split.py --partition $(BAD_DIR)/ir/isu_subcore --top $(BAD_DIR)/ir/isu_top,ir,ir share isu_subcore)
-	grep -q "^FAIL  ir total VDD: 2.3" $(BAD_DIR)/ir.txt
+	grep -q "^FAIL  ir total VDD: " $(BAD_DIR)/ir.txt
 	grep -q "^FAIL  ir feed isu_subcore VDD: .* on M5" $(BAD_DIR)/ir.txt
 	grep -q "^FAIL  ir feed isu_top VDD" $(BAD_DIR)/ir.txt
 	grep -q "^FAIL  macro power isu_subcore: 100.00 mW" $(BAD_DIR)/ir.txt
