@@ -80,10 +80,14 @@ Macro power                   30.32 mW                    10.0 mW        fail
 
 Every check failed on its planted fault: 12.00% hold buffers, 30.00% SLVT, a
 square core (aspect, edges and utilization all fail), a 20.378 um channel, a
-flat run with hold at -5 ps, 12 loaded nets without parasitics and one flop
-clocked at 700 ps (parasitics, hold, insertion and skew), and reports judged at 1.0%, fed on M5, with 100 mW of memories and
-a top at 2.5% fed over its M9 stripes (share, total, both feeds and macro
-power).
+partition moved 1 um off the top's via stacks, a flat run with hold at -5 ps,
+12 loaded nets without parasitics and one flop clocked at 700 ps
+(parasitics, hold, insertion and skew), and reports judged at 1.0%, fed on
+M5, with 100 mW of memories, and a top at 2.5% fed over its M9 stripes with
+its partitions at no power (share, total, both feeds, macro power and
+partition power). With the delivered partition the feed fault was first a
+2.7 um move, which its denser straps no longer notice, so the move is now
+1 um.
 
 On the placed top every partition strap is joined to M7 at most 10.8 um apart
 along its length, but only half of them lie under an M8 stripe. The others
