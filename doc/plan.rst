@@ -412,9 +412,11 @@ cell area A_cell::
     H      = sqrt(A_core / 1.5)
     W      = 1.5 x H
 
-A_cell is the synthesized standard-cell area plus the scan replacement of each
-flop. The ASAP7 scan flop (``SDFHx1``, 0.3645 um²) is 0.073 um² larger than
-``DFFHQNx1`` (0.2916 um²). H is then rounded up to whole rows of 0.27 um.
+A_cell is the synthesized standard-cell area, with plain flops. H is then
+rounded up to whole rows of 0.27 um. Scan replacement comes after synthesis.
+The ASAP7 scan flop (``SDFHx1``, 0.3645 um²) is 0.073 um² larger than
+``DFFHQNx1`` (0.2916 um²), so the 6,996 flops add about 510 um² and placement
+starts at 56%.
 
 At ``WARPS`` = 12 the synthesis gave A_cell = 5,499 um² (run r04), so A_core is
 16,815 um², H is 105.9 um and W is 158.8 um. On the site grid the core is

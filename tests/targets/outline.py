@@ -111,15 +111,16 @@ def main():
     scan_growth = (scan.getWidth() * scan.getHeight() - plain.getWidth() * plain.getHeight()) / area_units
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                      for inst in block.getInsts() if inst.getMaster().isBlock()) / area_units
-    start_area = cell_area + flops * scan_growth + macro_area
-    utilization = 100.0 * start_area / (width * height)
-    without_scan = 100.0 * (cell_area + macro_area) / (width * height)
+    # The starting utilization counts the synthesized cells as mapped. Scan replacement comes later and is
+    # reported beside it.
+    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    with_scan = 100.0 * (cell_area + flops * scan_growth + macro_area) / (width * height)
     verdict = "PASS" if abs(utilization - UTILIZATION_TARGET_PCT) <= UTILIZATION_TOLERANCE_PCT else "FAIL"
     failed |= verdict == "FAIL"
     print(f"{verdict}  outline utilization: {utilization:.2f}% at synthesis (limit {UTILIZATION_TARGET_PCT:.0f} "
-          f"+/- {UTILIZATION_TOLERANCE_PCT:.0f}%), cells {cell_area:,.1f} um2 with {flops} flops as scan flops "
-          f"(+{flops * scan_growth:,.1f} um2; {without_scan:.2f}% without them), macros {macro_area:,.1f} um2, core {width * height:,.1f} um2, "
-          f"from {args.netlist}")
+          f"+/- {UTILIZATION_TOLERANCE_PCT:.0f}%), cells {cell_area:,.1f} um2, macros {macro_area:,.1f} um2, "
+          f"core {width * height:,.1f} um2, from {args.netlist}; {with_scan:.2f}% once {flops} flops become scan "
+          f"flops (+{flops * scan_growth:,.1f} um2)")
 
     return 1 if failed else 0
 

@@ -52,7 +52,7 @@ def plant_flat(good, bad):
 
 
 def plant_ir(good, bad):
-    """The partition judged at 1.0%, fed on M5, with 100 mW of macro power; the top at 2.5%, fed over M9 stripes, with
+    """The partition judged at 1.0%, fed on M5, with 2 mW of macro power; the top at 2.5%, fed over M9 stripes, with
     its partitions at no power."""
     if not (good / "report.json").is_file() or not (good / "power" / "instances.tsv").is_file():
         raise SystemExit(f"plant: missing report.json or power/instances.tsv under {good}")
@@ -67,7 +67,7 @@ def plant_ir(good, bad):
         value = item["text"].split(" %")[0]
         item["text"] = f"{value} % (at most 1.0)" + item["text"].split(")", 1)[1]
     ir["notes"] = [note.replace(" on M6", " on M5") for note in ir["notes"]]
-    partition["figures"]["macro_power_mw"] = 100.0
+    partition["figures"]["macro_power_mw"] = 2.0
     (bad / "isu_subcore" / "power").mkdir(parents=True)
     (bad / "isu_subcore" / "report.json").write_text(json.dumps(partition, indent=1))
     shutil.copy(good / "power" / "instances.tsv", bad / "isu_subcore" / "power" / "instances.tsv")
@@ -84,7 +84,7 @@ def plant_ir(good, bad):
     (bad / "isu_top" / "report.json").write_text(json.dumps(top, indent=1))
     rows = "".join(f"u_subcore{number}\tisu_subcore\t0.0\t0.0\t0.0\t0.0\n" for number in range(4))
     (bad / "isu_top" / "power" / "instances.tsv").write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n" + rows)
-    return ("partition limit 1.0% fed on M5 with 100 mW of macros, top at 2.5% fed over its M9 pins and carrying "
+    return ("partition limit 1.0% fed on M5 with 2 mW of macros, top at 2.5% fed over its M9 pins and carrying "
             "no partition power")
 
 

@@ -104,6 +104,6 @@ target-checks-bad:
 	grep -q "^FAIL  ir total VDD: " $(BAD_DIR)/ir.txt
 	grep -q "^FAIL  ir feed isu_subcore VDD: .* on M5" $(BAD_DIR)/ir.txt
 	grep -q "^FAIL  ir feed isu_top VDD" $(BAD_DIR)/ir.txt
-	grep -q "^FAIL  macro power isu_subcore: 100.00 mW" $(BAD_DIR)/ir.txt
+	grep -q "^FAIL  macro power isu_subcore: 2.00 mW" $(BAD_DIR)/ir.txt
 	grep -q "^FAIL  partition power isu_top: 0.00 mW for 4 copies" $(BAD_DIR)/ir.txt
 	@echo "target-checks-bad: every check failed on its planted fault"
