@@ -90,6 +90,82 @@ The partition's figures before come from run r09, which judged the workload
 run alone. The bars are 85% of 30 and 70% of 20, and a release counts the main
 bench alone. All twelve runs of the main bench take 2.9 s of simulation.
 
+Store with no barrier, and a third line with both buffers busy
+---------------------------------------------------------------
+
+Two gaps were left after that round. The exits with queued stores in
+exit_reuse used a store with a write barrier, whose counter kept the slot taken
+anyway, so design review R2 was not run as the review states it. Top mutant
+109 survived because no case had the youngest warp miss while both line
+buffers were busy and one of them held beats.
+
+* exit_reuse, a store with no barrier. Of the 48 warps, 44 (11 per partition)
+  run fixed-latency work in which one instruction in five is a load that reads
+  three sources of bank 0, so the variable-latency queue stays occupied and
+  drains slowly. In twelve rounds a block of one warp per partition issues a
+  store with no barrier and exits, and a block of the same size waits for the
+  slots. The store must reach the port before the slot is given again. The run
+  prints how many stores reached the port 20 cycles or more after their exit
+  (38 of 48, at most 34 cycles) and fails below 8, so that a change of the
+  stream cannot drop the case unseen.
+* fetch_miss, both line buffers busy. In every partition a warp misses on a
+  cold line and prefetches the next one, and the L1 holds the first line for
+  150 cycles and pauses the next line for 60 cycles before its last beat. The
+  youngest warp then misses in the last beat of a third cold line. It must
+  wait for a free buffer, which the copy of the first line frees a few cycles
+  after its last beat, so all four partitions must request the third line
+  before the paused line ends. A warp that waits on the paused beat instead requests it only
+  after the pause. Parked warps below it give the youngest role to every local
+  warp in turn, each round on lines of its own.
+
+The mutant changes one bit of ``wait_free``, local warp 6 of partition 1 in
+the sign-off's netlist. A first version of the fetch_miss case ran one round,
+in which the youngest warp was local warp 1. It failed on a faulty copy that
+changed the flag of every warp, but mutant 109 still survived. The rounds over
+every local warp followed.
+
+Each case was seen to fail on hand-made faulty copies of the RTL in a local
+Verilator build, and to pass on the RTL as committed. The copies are not
+committed.
+
+=============================================== =========== ==========================================
+Faulty copy                                     Run         Result
+=============================================== =========== ==========================================
+Queued operations left out of the slot-free     exit_reuse  25 failures (the bench stops at 25), the
+test                                                        first "warp 45 restarted (selected by cycle
+                                                            4731) before its previous warp was quiet
+                                                            in cycle 4736"
+Queue entry 0 left out of the slot-free test    exit_reuse  5 failures, among them "warp 39 restarted
+                                                            while 1 queued operations of its previous
+                                                            warp (first 00000000000073c2) never reached
+                                                            the port", which is the store
+Wait-for-free flag loaded as by mutant 109,     fetch_miss  12 failures, one in each round
+every warp
+The same, local warp 6 alone                    fetch_miss  1 failure, "both buffers busy, round 6:
+                                                            only 0 partitions requested line
+                                                            00000000000021a0 before the paused line
+                                                            0000000000002181 ended"
+=============================================== =========== ==========================================
+
+``signoff run signoff/isu_top.toml --only lock,design,bench,mutants -j 3``:
+
+============================================ ============ ============ ============== ==============
+Bench                                        All, main    All, both    Control, main  Control, both
+                                             bench alone  benches      bench alone    benches
+============================================ ============ ============ ============== ==============
+Before (above)                               27 of 30     30 of 30     18 of 20       18 of 20
+One round of the both-buffers case           29 of 30     not kept     18 of 20       not kept
+Every local warp in the youngest role        29 of 30     30 of 30     19 of 20       19 of 20
+============================================ ============ ============ ============== ==============
+
+The second row comes from the notes of a run whose report the third run
+replaced. In the third run, exit_reuse catches mutant 1 (an age-matrix row of
+``isu_warp_status.sv``) and fetch_miss catches mutant 2 (the reset of the
+miss arbiter's priority) and mutant 109. Mutant 15 (a select age term of
+partition 1) is caught by the second bench alone. The twelve runs of the main
+bench now take 3.8 s of simulation in the sign-off's build, against 2.9 s
+before.
+
 Survivors
 ---------
 
@@ -106,21 +182,25 @@ Survivors
 * ``isu_miss_unit.sv`` line 261, ``miss_addr`` loaded in every cycle
   (partition 110). The spine takes it only with ``miss_valid``, so the top
   ports never show it.
-* ``isu_fetch_select.sv`` line 162, the wait-for-a-free-buffer flag of one
-  warp loaded on the wrong cycles (top 109). The warp then waits on a beat of
-  the other buffer instead of a free buffer. It shows only when that buffer
-  holds beats while both buffers stay busy, which needs a line requested after
-  a paused one to be missed by the youngest warp. No case does this yet.
 * ``isu_warp_status.sv`` line 153, one age-matrix bit toggling (partition 14),
   ``isu_allocate.sv`` line 286, one read-window term inverted (partition 111),
-  ``isu_l0_cache.sv`` line 161, one set's valid bit kept through the copy
-  (partition 31), and ``isu_var_queue.sv`` line 185, one queue entry left out
-  of the slot-free test (partition 105). Each delays or advances an event by a
-  cycle or two, or needs a queued operation of an exited warp behind another
-  one when its slot is given again. No case shows them at the ports yet.
+  and ``isu_l0_cache.sv`` line 161, one set's valid bit kept through the copy
+  (partition 31). Each delays or advances an event by a cycle or two. No case
+  shows them at the ports yet.
+* ``isu_var_queue.sv`` line 185, queue entry 2 left out of the slot-free test
+  for local warp 4 alone (partition 105). The exit_reuse case with stores
+  with no barrier catches the same fault on every warp or on entry 0 of every
+  warp, but the store role always falls on the highest local warp (local warp
+  11 at 12 warps), because the stream takes the lower ones first. The case
+  needs rounds that give the store role to every local warp, as fetch_miss
+  does for the youngest role, and even then catches an entry only when the
+  store sits in it behind another operation. ``signoff run
+  signoff/isu_subcore.toml --only mutants -j 3`` after this change still gives
+  27 of 30 and 15 of 20, with the same survivors.
 
 Not run
 -------
 
 Coverage, gate-level simulation and the other sign-off checks were not run
-here. The local trace builds did not enable Verilator's assertions.
+here. The local trace builds and the local builds of the faulty copies did not
+enable Verilator's assertions. The second bench was not changed.
