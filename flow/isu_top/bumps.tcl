@@ -6,7 +6,7 @@
 # sign-off configuration.
 set column_pitch $::env(BUMP_COLUMN_PITCH)
 set row_pitch $::env(BUMP_ROW_PITCH)
-set pad 16.0
+set pad $::env(BUMP_PAD)
 set points_per_pad 5
 
 read_db $::env(BUMP_DB)

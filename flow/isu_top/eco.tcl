@@ -1,8 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-read_sdc $::env(ECO_SOURCE)/6_final.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PROJECT_HOME)/flow/isu_top/layer_rc.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # PARASITICS
 # Repair reads the routed database's extraction, once for each corner.
@@ -15,8 +14,20 @@ report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# STATE BEFORE THE EDITS
+# NET NAMES
+# An inner net that still carries a port's name would be joined to that port in a written netlist.
 set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  set net [$block findNet [$port getName]]
+  if {$net ne "NULL" && $net ne [$port getNet]} {
+    $net rename "[$port getName]_inner"
+    utl::info FLW 991 "Renamed the inner net [$port getName]."
+  }
+}
+
+# STATE BEFORE THE EDITS
+# Fill goes first, so that the cells locked below leave its sites free.
+remove_fillers
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -27,15 +38,16 @@ foreach net [$block getNets] {
   }]]
 }
 set locations [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 
 # REPAIR
-remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -45,7 +57,8 @@ repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
-    if {[dict exists $locations [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -58,7 +71,7 @@ foreach inst [$block getInsts] {
 }
 
 # NETS TO ROUTE AGAIN
-# A net is routed again when its pins changed or one of its cells moved.
+# A net is routed again when its pins changed or one of its cells moved or was resized.
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -71,7 +84,8 @@ foreach net [$block getNets] {
   set moved 0
   foreach term [$net getITerms] {
     set inst_name [[$term getInst] getName]
-    if {[dict exists $locations $inst_name] && [dict get $locations $inst_name] ne [[$term getInst] getLocation]} {
+    if {[dict exists $locations $inst_name] && ([dict get $locations $inst_name] ne [[$term getInst] getLocation]
+        || [dict get $masters $inst_name] ne [[[$term getInst] getMaster] getName])} {
       set moved 1
     }
   }

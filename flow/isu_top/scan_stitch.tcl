@@ -43,6 +43,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set previous [$port getNet]
   $port disconnect
+  # The net keeps the port's name once the port leaves it, which a written netlist would join to the port again.
+  $previous rename "u_subcore3_scan_out_$chain"
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous

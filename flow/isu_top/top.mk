@@ -98,11 +98,12 @@ top-eco:
 
 # SIGN-OFF
 # The bump feed points of the [power] table in signoff/isu_top.toml are written from the floorplan's M9 stripes.
-BUMP_COLUMN_PITCH ?= 43.2
+BUMP_COLUMN_PITCH ?= 21.6
 BUMP_ROW_PITCH ?= 43.2
+BUMP_PAD ?= 16.0
 top-bumps:
 	BUMP_DB=build/isu_top/floorplan.odb BUMP_FILE=build/isu_top/bumps.toml BUMP_COLUMN_PITCH=$(BUMP_COLUMN_PITCH) \
-	  BUMP_ROW_PITCH=$(BUMP_ROW_PITCH) openroad -exit flow/isu_top/bumps.tcl
+	  BUMP_ROW_PITCH=$(BUMP_ROW_PITCH) BUMP_PAD=$(BUMP_PAD) openroad -exit flow/isu_top/bumps.tcl
 
 top-signoff:
 	signoff run signoff/isu_top.toml -j 8 --out build/signoff/isu_top
