@@ -10,6 +10,9 @@ create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
 set_clock_uncertainty -setup 33 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
+# Functional mode is defined with scan_en low, as in the partition's constraints, and shift mode holds it high.
+set_case_analysis 0 [get_ports scan_en]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -32,3 +32,15 @@ set_input_delay {*}$outside -min 0 $inputs
 
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# AXI4-Lite reset into the divider
+# s_axi_aresetn is asynchronous to clk in every mode and reaches the divider through its two-flop synchronizer.
+# The bound keeps the pin-to-first-stage wire as in the functional mode, counted after the shift input delay.
+set aresetn_first_stage [get_pins {u_axi_clock.u_aresetn_sync.first_stage*/D}]
+set clk_latency 0.0
+foreach corner [dict keys [lindex [::clock_arrival::measure clk] 2]] {
+  set clk_latency [expr {max($clk_latency, [mean_clock_arrival clk $corner])}]
+}
+set_max_delay -ignore_clock_latency [expr {4200 + $clk_latency}] -from [get_ports s_axi_aresetn] -to $aresetn_first_stage
+# The synchronizer resolves an arrival at any time, so this path has no hold check.
+set_false_path -hold -from [get_ports s_axi_aresetn] -to $aresetn_first_stage

@@ -17,16 +17,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MEMORY_MACROS),$(PLATFORM_DIR)/lib/NL
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # PARTITION VIEWS
-# The partition's own hand-off views once they are delivered, and until then the views that make top-views
-# writes from a routed partition database. Synthesis reads neither.
-DELIVERED_VIEWS = $(PROJECT_HOME)/build/isu_subcore/views
-ifneq ($(wildcard $(DELIVERED_VIEWS)/READY),)
-export PARTITION_VIEWS = $(DELIVERED_VIEWS)
-export PARTITION_GDS = $(PROJECT_HOME)/build/isu_subcore/final.gds
-else
-export PARTITION_VIEWS = $(PROJECT_HOME)/build/isu_top/views
-export PARTITION_GDS = $(PROJECT_HOME)/build/isu_top/partition_r08/final.gds
-endif
+# The partition's hand-off views as make subcore-views writes them. A rehearsal on views written from an earlier
+# routed partition sets both paths on make's command line (PARTITION_ROUTED in flow/isu_top/top.mk).
+export PARTITION_VIEWS ?= $(PROJECT_HOME)/build/isu_subcore/views
+export PARTITION_GDS ?= $(PROJECT_HOME)/build/isu_subcore/final.gds
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/isu_subcore.lef
 
 # CORNERS

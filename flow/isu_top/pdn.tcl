@@ -21,8 +21,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 
 # MESH
-# M6 to M7 arrays are spread to 0.34 by 0.08 um, since pdngen's own 34 nm between cuts breaks the 45 nm rule of
-# V6 (V6.S.1-2-3). M8 to M9 arrays need a pitch of their own against the wire check of the GDS.
+# Every connection that makes a V6, the rail stacks included, spreads its cuts to 0.34 by 0.08 um, since
+# pdngen's own 34 nm between cuts breaks the 45 nm rule of V6 (V6.S.1-2-3, 23,045 markers in run isu_top r04).
+# M8 to M9 arrays need a pitch of their own against the wire check of the GDS.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_width -pitch $mesh_pitch -offset 1.0
 # M9 pairs stand at the mesh pitch, since at twice that the partitions' current dropped 19.5 mV on VDD from the
@@ -30,7 +31,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_width -pitch $
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -87,13 +88,18 @@ proc row_stripes {inst width pitch} {
 }
 
 # PARTITION GRIDS
-# M7 straps cross every M6 supply strap of the partition, and the M8 pairs lie over them.
+# M7 straps cross every M6 supply strap of the partition, and the M8 pairs lie over them, both at half the mesh
+# pitch. At the mesh pitch the middle of each partition dropped 1.61% on VDD and 1.74% on VSS (run isu_top r04).
+# The partitions route on M1 to M6, so M7 over them carries only the top's few north-south wires.
+# M8 narrows to 1.1 um there, since each of its pairs centres on a VDD and a VSS strap 2.3 um apart.
+set partition_pitch [expr {$mesh_pitch / 2}]
+set partition_m8_width 1.1
 foreach {row instances} {north {u_subcore0 u_subcore1} south {u_subcore2 u_subcore3}} {
   define_pdn_grid -name $row -voltage_domains CORE -macro -instances $instances
-  lassign [row_stripes [$block findInst [lindex $instances 0]] $m8_width $mesh_pitch] starts m8_offset m8_spacing
+  lassign [row_stripes [$block findInst [lindex $instances 0]] $partition_m8_width $partition_pitch] starts m8_offset m8_spacing
   utl::info FLW 951 "$row row: M8 pairs start with $starts at $m8_offset um, spacing $m8_spacing um."
-  add_pdn_stripe -grid $row -layer M7 -width $m7_width -spacing $m7_width -pitch $mesh_pitch -offset 2.0
-  add_pdn_stripe -grid $row -layer M8 -width $m8_width -spacing $m8_spacing -pitch $mesh_pitch \
+  add_pdn_stripe -grid $row -layer M7 -width $m7_width -spacing $m7_width -pitch $partition_pitch -offset 2.0
+  add_pdn_stripe -grid $row -layer M8 -width $partition_m8_width -spacing $m8_spacing -pitch $partition_pitch \
     -offset $m8_offset -starts_with $starts
   add_pdn_connect -grid $row -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid $row -layers {M7 M8}

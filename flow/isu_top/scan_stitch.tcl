@@ -45,15 +45,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $port disconnect
   # The net keeps the port's name once the port leaves it, which a written netlist would join to the port again.
   $previous rename "u_subcore3_scan_out_$chain"
+  # New nets take plain names, since the SPEF writer leaves brackets in a net name unescaped and sta then
+  # reads it as another net.
+  set position 0
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     set previous [$output getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      set previous [odb::dbNet_create $block "scan_out_${chain}_q$position"]
       $output connect $previous
     }
+    incr position
   }
   $port connect $previous
   lappend lengths [llength $order]

@@ -1,18 +1,31 @@
 .PHONY: top-synth top-early top-views top-floorplan top-place top-global-route top-picture
 .PHONY: top-cts top-grt top-route top-final top-eco top-bumps top-signoff
 
+# PARTITION VIEWS
+# The top reads the partition's delivered views. A rehearsal on an earlier routed partition names its folder
+# (PARTITION_ROUTED=build/isu_top/partition_r08), and make top-views writes views from it to build/isu_top/views.
+PARTITION_ROUTED ?=
+ifeq ($(PARTITION_ROUTED),)
+TOP_PARTITION_VIEWS = build/isu_subcore/views
+TOP_PARTITION_GDS = build/isu_subcore/final.gds
+else
+TOP_PARTITION_VIEWS = build/isu_top/views
+TOP_PARTITION_GDS = $(PARTITION_ROUTED)/final.gds
+endif
+
 # THREADS
 # Four threads while the partition is being rebuilt beside the top, eight once its views are delivered.
 TOP_CORES = $(if $(wildcard build/isu_subcore/views/READY),8,4)
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
-  DESIGN_CONFIG=$(CURDIR)/flow/isu_top/config.mk WORK_HOME=$(CURDIR)/build/isu_top
+  DESIGN_CONFIG=$(CURDIR)/flow/isu_top/config.mk WORK_HOME=$(CURDIR)/build/isu_top \
+  PARTITION_VIEWS=$(CURDIR)/$(TOP_PARTITION_VIEWS) PARTITION_GDS=$(CURDIR)/$(TOP_PARTITION_GDS)
 TOP_RESULTS = build/isu_top/results/asap7/isu_top/base
 TOP_REPORTS = build/isu_top/reports/asap7/isu_top/base
 
 # SYNTHESIS
 top-synth: build/isu_top/synth.v
 
-build/isu_top/synth.v: $(RTL) constraints/isu_top_func.sdc flow/isu_top/config.mk flow/isu_top/synth_box.tcl
+build/isu_top/synth.v: $(RTL) flow/isu_top/config.mk flow/isu_top/synth_box.tcl
 	$(TOP_FLOW) clean_synth
 	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
@@ -22,24 +35,30 @@ build/isu_top/synth.v: $(RTL) constraints/isu_top_func.sdc flow/isu_top/config.m
 top-early: build/isu_top/synth.v
 	signoff run signoff/isu_top.toml --early build/isu_top/synth.v
 
-# PARTITION VIEWS
-# Written here from a routed partition database and its SPEF, one corner a session, for as long as the
-# partition's own hand-off views are not delivered.
-TOP_VIEWS = build/isu_top/views
-PARTITION_ROUTED = build/isu_top/partition_r08
+# REHEARSAL VIEWS
+# Written from a routed partition database and its SPEF, one corner a session.
+build/isu_subcore/views/READY:
+	$(MAKE) --no-print-directory subcore-views
 
-top-views: $(TOP_VIEWS)/isu_subcore.lef
+ifeq ($(PARTITION_ROUTED),)
+top-views: build/isu_subcore/views/READY
+else
+top-views: build/isu_top/views/isu_subcore.lef
 
-$(TOP_VIEWS)/isu_subcore.lef: $(PARTITION_ROUTED)/final.odb flow/isu_top/abstract.tcl constraints/isu_subcore_func.sdc
+build/isu_top/views/isu_subcore.lef: $(PARTITION_ROUTED)/final.odb flow/isu_top/abstract.tcl constraints/isu_subcore_func.sdc
 	for corner in slow fast typical; do \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_top/abstract.tcl RUN_LOG_NAME_STEM=0_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(TOP_VIEWS) PARTITION_DB=$(CURDIR)/$(PARTITION_ROUTED)/final.odb \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/build/isu_top/views PARTITION_DB=$(CURDIR)/$(PARTITION_ROUTED)/final.odb \
 	    PARTITION_SPEF=$(CURDIR)/$(PARTITION_ROUTED)/6_final.spef \
 	    PARTITION_SDC=$(CURDIR)/constraints/isu_subcore_func.sdc || exit 1; \
 	done
+endif
 
 # FLOORPLAN
-top-floorplan: build/isu_top/synth.v $(TOP_VIEWS)/isu_subcore.lef
+# The flow reads the copy of the SDC that synthesis made, so the copy is refreshed here and a change of
+# constraints needs no new synthesis.
+top-floorplan: build/isu_top/synth.v top-views
+	cp constraints/isu_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 	$(TOP_FLOW) do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb build/isu_top/floorplan.odb
