@@ -291,8 +291,17 @@ module isu_allocate
   end
 
   // ASSERTIONS
+  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_check
-    slots_fit_window: assert property (@(posedge clk) disable iff (!rst_n)
+    slots_fit_window: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !claim_valid || {1'b0, table_fill[b]} + {1'b0, claim_bank_reads[b]} <= 3'd3);
   end
 
@@ -301,11 +310,11 @@ module isu_allocate
     logic [1:0] room_fill;
     assign first_reads = alloc_bank_reads[b] | (leave_ready && !ctrl_fixed ? leave_bank_reads[b] : 2'd0);
     assign room_fill = drain(drain(table_fill[b], first_reads), ctrl_bank_reads[b]);
-    room_prepared: assert property (@(posedge clk) disable iff (!rst_n)
+    room_prepared: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       slot_room_two[b] == (room_fill <= 2'd1) && slot_room_three[b] == (room_fill == 2'd0));
   end
 
-  leave_needs_candidate: assert property (@(posedge clk) disable iff (!rst_n)
+  leave_needs_candidate: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !leave || !alloc_fixed);
 
 endmodule

@@ -297,12 +297,21 @@ module isu_fetch
   assign fetch_busy = waiting | stage1_warps | stage2_warps | write_warps;
 
   // ASSERTIONS
+  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar w = 0; w < WARPS; w++) begin : g_room_check
-    fetch_within_room: assert property (@(posedge clk) disable iff (!rst_n)
+    fetch_within_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !active[w] || {1'b0, buf_count[3 * w +: 3]} + 4'(stage1_warps[w]) + 4'(stage2_warps[w]) + 4'(write_warps[w]) <= 4'd4);
   end
 
-  write_running_warp: assert property (@(posedge clk) disable iff (!rst_n)
+  write_running_warp: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !buf_write_valid || active[buf_write_warp]);
 
 endmodule

@@ -188,13 +188,22 @@ module isu_fetch_select #(
   end
 
   // ASSERTIONS
-  select_one_warp: assert property (@(posedge clk) disable iff (!rst_n)
+  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  select_one_warp: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $onehot0(chosen));
 
-  load_one_source: assert property (@(posedge clk) disable iff (!rst_n)
+  load_one_source: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(start_valid && write_valid));
 
-  select_with_room: assert property (@(posedge clk) disable iff (!rst_n)
+  select_with_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !select_valid || active[select_warp] && room[select_warp]);
 
 endmodule

@@ -182,12 +182,21 @@ module isu_ibuf
   );
 
   // ASSERTIONS
+  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar w = 0; w < WARPS; w++) begin : g_check
-    buffer_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    buffer_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !write_hit[w] || count[w] < 3'd4);
-    buffer_no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    buffer_no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !pop[w] || count[w] != 3'd0);
-    head_reads_match: assert property (@(posedge clk) disable iff (!rst_n)
+    head_reads_match: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !head_valid[w] || head_bank_reads[w] == bank_reads(head_fields[w]));
   end
 

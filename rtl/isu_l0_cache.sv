@@ -168,16 +168,25 @@ module isu_l0_cache (
   end
 
   // ASSERTIONS
-  probe_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  probe_alone: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(probe_read && read_valid));
 
-  install_invalid_line: assert property (@(posedge clk) disable iff (!rst_n)
+  install_invalid_line: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !install_write || !line_valid[install_way][install_set]);
 
-  probe_check_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  probe_check_alone: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !probe_check || tag_read_done == 2'b00);
 
-  line_in_one_way: assert property (@(posedge clk) disable iff (!rst_n)
+  line_in_one_way: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(way_hit[0] && way_hit[1]));
 
 endmodule

@@ -266,19 +266,28 @@ module isu_miss_unit (
   end
 
   // ASSERTIONS
+  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each request owns one buffer, so at most two are outstanding.
-  request_owns_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  request_owns_buffer: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !miss_valid || (pending[0] && !sent[0] && line[0] == miss_addr) || (pending[1] && !sent[1] && line[1] == miss_addr));
 
-  allocate_free_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  allocate_free_buffer: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !allocate || buffer_free[allocate_buffer]);
 
   // The probe is armed only while both buffers are free, so no copy can be running when
   // it takes the tag ports.
-  probe_without_copy: assert property (@(posedge clk) disable iff (!rst_n)
+  probe_without_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(probe_read && copy_active));
 
-  line_in_one_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  line_in_one_buffer: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(buffer_holds[0] && buffer_holds[1]));
 
 endmodule

@@ -168,6 +168,15 @@ module isu_select
   end
 
   // ASSERTIONS
+  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The rules are checked again from the head fields and the raw state,
   // apart from the eligibility vector that the arbitration uses.
   always_comb begin
@@ -181,18 +190,18 @@ module isu_select
     logic [UNIT_WIDTH-1:0] unit;
     assign fields = head_fields[w];
     assign unit = fields[UNIT_LSB +: UNIT_WIDTH];
-    select_eligible_head: assert property (@(posedge clk) disable iff (!rst_n)
+    select_eligible_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !grant[w] || head_valid[w] && warp_ready[w] && issue_enable);
-    select_eligible_wait: assert property (@(posedge clk) disable iff (!rst_n)
+    select_eligible_wait: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !grant[w] || (fields[WAIT_MASK_LSB +: NUM_COUNTERS] & ~counter_zero[w]) == '0);
-    select_eligible_unit: assert property (@(posedge clk) disable iff (!rst_n)
+    select_eligible_unit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !grant[w] || !exec_busy[unit]);
-    select_eligible_interval: assert property (@(posedge clk) disable iff (!rst_n)
+    select_eligible_interval: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(grant[w] && UNIT_INTERVAL_TWO[unit] && ctrl_valid && !ctrl_fields[VAR_LATENCY_BIT])
       || ctrl_fields[UNIT_LSB +: UNIT_WIDTH] != unit);
-    select_eligible_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    select_eligible_hold: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(grant[w] && !fields[VAR_LATENCY_BIT]) || !fixed_hold);
-    select_eligible_queue: assert property (@(posedge clk) disable iff (!rst_n)
+    select_eligible_queue: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(grant[w] && fields[VAR_LATENCY_BIT]) || queue_room);
   end
 

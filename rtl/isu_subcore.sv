@@ -363,6 +363,15 @@ module isu_subcore
   assign issue_op = issue_op_q;
 
   // ASSERTIONS
+  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every fixed-latency operation reaches issue_op exactly 4 cycles after
   // its select with the body of the selected entry, and nothing reaches it
   // for a unit that was busy 5 cycles before or inside an interval of 2.
@@ -383,19 +392,19 @@ module isu_subcore
     end
   end
 
-  fixed_latency_four: assert property (@(posedge clk) disable iff (!reset_n)
+  fixed_latency_four: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     !$past(select_fixed, 4)
     || issue_op_q[OP_VALID_BIT] && !issue_op_q[OP_VAR_LATENCY_BIT]
        && issue_op_q[OP_WARP_LSB +: WARP_BITS] == $past(select_warp, 4)
        && issue_op_q[CONTROL_WIDTH-1:0] == $past(select_fields, 4));
 
-  port_fixed_from_select: assert property (@(posedge clk) disable iff (!reset_n)
+  port_fixed_from_select: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     !(issue_op_q[OP_VALID_BIT] && !issue_op_q[OP_VAR_LATENCY_BIT]) || $past(select_fixed, 4));
 
-  port_unit_not_busy: assert property (@(posedge clk) disable iff (!reset_n)
+  port_unit_not_busy: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     !issue_op_q[OP_VALID_BIT] || (($past(exec_busy, 5) >> issue_op_q[UNIT_LSB +: UNIT_WIDTH]) & 8'd1) == 8'd0);
 
-  port_unit_interval: assert property (@(posedge clk) disable iff (!reset_n)
+  port_unit_interval: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     !(issue_op_q[OP_VALID_BIT] && $past(issue_op_q[OP_VALID_BIT]) && UNIT_INTERVAL_TWO[issue_op_q[UNIT_LSB +: UNIT_WIDTH]])
     || $past(issue_op_q[UNIT_LSB +: UNIT_WIDTH]) != issue_op_q[UNIT_LSB +: UNIT_WIDTH]);
 

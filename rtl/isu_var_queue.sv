@@ -189,13 +189,22 @@ module isu_var_queue
   end
 
   // ASSERTIONS
-  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !enter || count < 3'd4 || leave_entry);
-  queue_count_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_count_matches: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     count == 3'($countones(entry_valid)));
-  queue_leave_no_fixed: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_leave_no_fixed: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !leave || !ctrl_fixed && !(alloc_valid && !alloc_fields[VAR_LATENCY_BIT]));
-  queue_leave_has_head: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_leave_has_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !leave || count != 3'd0 || alloc_var);
 
 endmodule

@@ -165,10 +165,19 @@ module isu_warp_status
   end
 
   // ASSERTIONS
+  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar w = 0; w < WARPS; w++) begin : g_check
-    grant_only_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    grant_only_ready: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !grant[w] || started[w] && !exited[w] && !barrier_wait[w] && stall_left[w] == '0 && !yield_hold[w]);
-    start_only_free: assert property (@(posedge clk) disable iff (!rst_n)
+    start_only_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !start_hit[w] || !started[w]);
   end
 
