@@ -30,8 +30,9 @@ Script             Target                                          Input
 Cell area and cell counts leave out macros, partitions, fill, decap and taps,
 as sign-off's ``cell_area_um2`` does. Hold buffers are the cells that
 ``repair_timing -hold`` names ``hold*``. The outline's starting utilization
-follows Plainview-ISU plan, Outline: synthesized cell area, plus the growth of
-each flop into a scan flop, plus the memories, over the core.
+follows Plainview-ISU plan, Partition outline: synthesized cell area plus the
+memories, over the core. The growth of each flop into a scan flop is printed
+beside it.
 
 The IR check reads the two sign-off reports and does not repeat the ir check.
 Sign-off holds each level to the limit in its own configuration, so we check
@@ -42,7 +43,9 @@ database that every M6 supply pin of every copy is indeed joined to the top's
 M7 by via stacks. The top must be fed at the points of its
 ``[power] sources``, because fed over the whole length of its M9 stripes it
 shows almost no drop. The memories' power in the partition's analysis must be
-the plan's figure for each memory.
+at least the plan's figure for each memory. The locked limits give those
+figures as power.macro_mw, which sign-off adds to each memory's own Liberty
+power, so the drop is computed with both.
 
 First run
 ---------
@@ -205,3 +208,16 @@ Not run
 
 * The IR check on the top r04: it had no sign-off report when the checks ran,
   so the top's figures are from its ir run on r03.
+
+Definitions corrected
+---------------------
+
+The plan's outline derivation counted the synthesized area without the scan
+growth (5,499 um² in run r04) while its text said the growth was included. The
+text now matches the figure, and ``outline`` judges the synthesized cells as
+derived: 52.98% on the rebuilt partition, with 56.02% once the flops become
+scan flops. The memory power check was an equality with the plan's 10.0 mW,
+which the locked power.macro_mw can never give since sign-off adds it to the
+Liberty power. It now asks for at least the plan's figure: 30.38 mW passes,
+and the planted 2 mW fails.
+
