@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) 'DONT
 OPENROAD_PYTHON = openroad -python -exit
 RTL = $(wildcard rtl/pkg/*.sv rtl/*.sv)
 
-.PHONY: model test ci function
+.PHONY: model test ci function signoff
 .PHONY: subcore-synth subcore-floorplan subcore-place subcore-report subcore-check subcore-check-faults
 .PHONY: subcore-early subcore-picture subcore-gate-faults
 .PHONY: subcore-cts subcore-grt subcore-route subcore-final subcore-views subcore-signoff subcore-report-routed
@@ -93,7 +93,7 @@ subcore-views:
 	ls -l $(SUBCORE_VIEWS)
 
 subcore-signoff:
-	signoff run signoff/isu_subcore.toml -j 8
+	signoff run signoff/isu_subcore.toml -j 8 --out build/signoff/isu_subcore_pass
 
 subcore-check:
 	$(OPENROAD_PYTHON) tests/check_floorplan.py build/isu_subcore/placed.odb flow/isu_subcore/config.mk
@@ -123,6 +123,16 @@ SUBCORE_PICTURE ?= placed
 subcore-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=build/isu_subcore/$(SUBCORE_PICTURE).odb \
 	  PICTURE_FILE=runs/isu_subcore_$(SUBCORE_PICTURE).png openroad -exit flow/common/picture.tcl
+
+# WHOLE BUILD AND SIGN-OFF
+# Rebuilds both levels from the RTL to GDS, then runs the sign-off command on each and the project's own checks.
+# It takes about three hours on eight threads and is not part of CI.
+signoff:
+	$(MAKE) subcore-place subcore-cts subcore-grt subcore-route subcore-final subcore-report-routed subcore-views
+	$(MAKE) subcore-signoff
+	$(MAKE) top-place top-cts top-grt top-route top-final top-eco
+	$(MAKE) top-signoff
+	$(MAKE) flat-sta target-checks target-checks-bad scan-shift scan-shift-bad
 
 include flow/isu_top/top.mk
 include tests/fourstate/fourstate.mk
