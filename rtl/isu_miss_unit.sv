@@ -266,11 +266,14 @@ module isu_miss_unit (
   end
 
   // ASSERTIONS
-  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  // A random start can leave the registered reset high or pulse it for a cycle, so the checks wait for a
+  // reset of at least two cycles.
+  logic reset_held = 1'b0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_held <= !rst_n;
+    if (!rst_n && reset_held) begin
       checks_armed <= 1'b1;
     end
   end

@@ -363,11 +363,14 @@ module isu_subcore
   assign issue_op = issue_op_q;
 
   // ASSERTIONS
-  // A random start can leave the registered reset high, so the checks wait for a first reset.
+  // A random start can leave the registered reset high or pulse it for a cycle, so the checks wait for a
+  // reset of at least two cycles.
+  logic reset_held = 1'b0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    reset_held <= !reset_n;
+    if (!reset_n && reset_held) begin
       checks_armed <= 1'b1;
     end
   end
