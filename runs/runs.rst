@@ -25,6 +25,7 @@ r09   sign-off on r08's layout     +7.3      0         +9.1         0          0
 r10   detailed route and final     +32.6     0         +15.0 grt    0          0     9,844 (59%)
 r11   sign-off on r10's layout     +32.6     0         +7.6         0          0     6,372 cells
 r12   sign-off, SIGNOFF PASS       +32.6     0         +7.6         0          0     6,372 cells
+r13   sign-off, RTL dff8973, PASS  +32.6     0         +7.6         0          0     6,372 cells
 ===== ============================ ========= ========= ============ ========== ===== ==================
 
 Records:
@@ -41,6 +42,7 @@ Records:
 * ``r10_scan_enable_and_grid.rst``: the scan enable tree, the denser supply straps and the rebuilt partition.
 * ``r11_subcore_signoff.rst``: the sign-off of the rebuilt partition, with every check passing on its own items.
 * ``r12_subcore_signoff_pass.rst``: the whole run on r10's layout with the pending list emptied, and its verdict.
+* ``r13_subcore_signoff_assertions.rst``: the whole run again after the assertion-only RTL change.
 
 The placement picture is ``isu_subcore_placed.png`` (``make subcore-picture``), and the
 routed layout of r10 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).
