@@ -1,7 +1,8 @@
 PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_DIR := $(PROJECT_HOME)/flow/isu_top
 export PROJECT_HOME
-export FUNC_SDC_FILE = $(PROJECT_HOME)/constraints/isu_top_func.sdc
+# The flow reads the functional constraints with scan_en left free (see the flow SDC).
+export FUNC_SDC_FILE = $(PROJECT_HOME)/constraints/isu_top_flow.sdc
 export SHIFT_SDC_FILE = $(PROJECT_HOME)/constraints/isu_top_shift.sdc
 
 export PLATFORM = asap7

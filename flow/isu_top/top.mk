@@ -58,7 +58,7 @@ endif
 # The flow reads the copy of the SDC that synthesis made, so the copy is refreshed here and a change of
 # constraints needs no new synthesis.
 top-floorplan: build/isu_top/synth.v top-views
-	cp constraints/isu_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp constraints/isu_top_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 	$(TOP_FLOW) do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb build/isu_top/floorplan.odb
