@@ -255,3 +255,29 @@ slack is dominated by the unbuffered ``scan_en`` net of the spine. Its clock
 arrivals are an early warning only: at SS the partition flops arrived at
 339 ps, the spine registers at 399 ps and the AXI4-Lite registers at 521 ps, a
 spread of 193 ps against the 100 ps limit.
+
+f06: the routed top r05 with the delivered partition
+----------------------------------------------------
+
+The top r05 holds ``scan_en`` at 0 in its functional constraints, as the
+partition does, bounds the ``s_axi_aresetn`` synchronizer input in shift mode
+as in func, and names the scan stitch's nets without brackets. ``make flat-sta``
+with every input at its default (the top's ``6_final.v`` and SPEF of 23:58,
+the delivered partition views) passed every item in about 14 minutes on a
+loaded machine.
+
+===== ====== ============ ========== ================== ========== ==================
+Mode  Corner Setup (ps)   Hold (ps)  Insertion (ps)     Skew (ps)  Across the pins,
+                                                                   setup / hold (ps)
+===== ====== ============ ========== ================== ========== ==================
+func  SS     +32.6        +32.3      501.4 (595)        57.7       +205.8 / +58.0
+func  FF     +138.2       +11.6      309.4 (595)        42.2       +347.7 / +19.5
+shift SS     +84.1        +32.3                                    +5,596.1 / +58.0
+shift FF     +137.5       +11.6                                    +5,777.8 / +19.5
+===== ====== ============ ========== ================== ========== ==================
+
+No loaded net is without parasitics. The latest ``axi_clk`` sink arrives at
+520.3 ps at SS against its 714 ps limit. The worst func setup and hold are the
+partition's own paths, as in f05, and the paths across the partition pins
+keep at least 19.5 ps of hold at FF.
+
