@@ -154,3 +154,8 @@ then lie between 441 and 502 ps at SS. The east pair (``u_subcore1`` and
 ``3``) is clocked 12 ps before the west pair, and the AXI4-Lite registers
 40 ps after the spine registers. Those two offsets make the 60.2 ps of skew.
 The top routed against r08's views (run f02) gave 51.6 ps and 496.1 ps.
+
+The rebuilt top r05 (run f06, ``runs/flat_timing.rst``) gives 501.4 ps of
+``clk`` insertion, 520.3 ps behind the divider and 57.7 ps of skew at SS, and
+309.4 ps, 296.5 ps and 42.2 ps at FF. The per-sink tables above are those of
+f04 and were not refreshed for r05.
