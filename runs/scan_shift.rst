@@ -98,3 +98,17 @@ Not checked
 * Shift timing. Hold across the ``axi_clk`` gate and along the chains belongs
   to the shift mode of the sign-off's timing, not to this zero-delay run.
 * Capture. The project has no capture mode, so only shifting is simulated.
+
+Final netlists
+--------------
+
+``make scan-shift`` with its defaults, on the top r05's ``6_final.v`` (23:58)
+and the delivered partition's ``6_final.v`` (layout r10), passed in 3 minutes
+on a loaded machine::
+
+  SCAN SHIFT PASS: 8 chains, 7792 cycles, 31344 bits checked, no mismatch
+
+Each chain runs through the four partition chains (874 or 875 flops each) and
+then the spine segment (356 flops), 3,852 or 3,856 flops in all, with the
+spine segment at the end as the top's scan stitch now places it.
+``make scan-shift-bad`` was not repeated on these netlists.
