@@ -221,3 +221,24 @@ which the locked power.macro_mw can never give since sign-off adds it to the
 Liberty power. It now asks for at least the plan's figure: 30.38 mW passes,
 and the planted 2 mW fails.
 
+
+Final layouts
+-------------
+
+``make target-checks`` on the top r05 after its ECO (final database of 00:29),
+the partition r10, flat run f06 and the sign-off reports r11 and isu_top r05
+passed every item in 19 s::
+
+  PASS  hold buffers isu_subcore: 2.52% of cell area (limit under 10%), 2205 buffers of 160.7 um2 in 6,371.6 um2, from build/isu_subcore/final.odb
+  PASS  hold buffers isu_top: 8.28% of cell area (limit under 10%), 2777 buffers of 202.4 um2 in 2,445.6 um2, from build/isu_top/final.odb
+  PASS  SLVT share isu_subcore: 8.96% of 45857 cells (limit 25%), SL 4108, L 10723, R 31026, from build/isu_subcore/final.odb
+  PASS  SLVT share isu_top: 11.42% of 18351 cells (limit 25%), SL 2096, L 5247, R 11008, from build/isu_top/final.odb
+  PASS  outline utilization: 52.98% at synthesis (limit 53 +/- 1%), cells 5,492.9 um2, macros 3,413.3 um2, core 16,808.9 um2, from build/isu_subcore/syn
+  PASS  channel u_subcore0 to u_subcore1: 0.378 um (limit 0 to 10 um), from build/isu_top/final.odb
+  PASS  feed points VDD: 156 of 156 partition M6 pins joined to M7 (limit: all), widest stretch without a stack 5.40 um, 80 under an M8 stripe, from bui
+  PASS  ir total VDD: 1.367% = 0.315% partition + 1.052% top (limit 2.0%)
+  PASS  ir total VSS: 1.624% = 0.300% partition + 1.324% top (limit 2.0%)
+  PASS  macro power isu_subcore: 30.38 mW in 6 memories (at least the plan's 10.0 mW, -5%), of which 20.38 mW is their Liberty power, from build/signoff
+  PASS  partition power isu_top: 193.60 mW for 4 copies (partition's own run: 4 x 48.44 mW +/- 5%), from build/signoff/isu_top/report.json
+
+``make target-checks-bad`` was not repeated on these inputs.
