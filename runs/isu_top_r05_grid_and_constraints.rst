@@ -91,8 +91,8 @@ The tree balanced as in r04::
   [INFO FLW-0979] 3 delay buffers ahead of the clock gate, enable slack 25.5 ps.
   [INFO FLW-0975] 10 delay buffers on the axi_clk root: mean 461.5 ps against 460.1 ps at SS.
 
-Repair after the tree stopped early on the false ``clk`` to ``axi_clk`` hold
-misses at FF (``RSZ-0064``, four buffers), and the shift-mode pass inserted 407
+Functional repair after the tree stopped early with four hold buffers
+(``RSZ-0064``), as in r04, and the shift-mode pass inserted 407
 buffers at 333 endpoints. Global routing had no overflow (M2 18.3%, M4 19.7%,
 M7 0.0% used), and detailed routing converged to no violation in seven passes
 (5,417 in the first). The flow's final report, with ``scan_en`` free and
@@ -125,8 +125,9 @@ beside it). Its verdict::
   PASS  ir          drop 1.05% on VDD, 1.32% on VSS (at most 1.5)
 
 The four failures of r04 are gone: no V6 marker is left, the drop passes,
-shift-mode hold is +2.2 ps at FF, and gatesim passes on the partition's
-corrected RTL. The record check fails because the constraints changed what is
+shift-mode hold is +2.2 ps at FF, and gatesim passes. Note that the run read
+the partition's RTL as it stood in the checkout, with changes not yet
+committed. The record check fails because the constraints changed what is
 timed and excepted (the held ``scan_en`` takes 2,849 endpoints out of the
 functional mode, and the shift exception pair adds three exceptions and
 4.64 ns of bound), so the recorded figures must be written again. The two M8
@@ -177,13 +178,14 @@ Slew over the limit, SS               0                 7 pins            0
 Global route overflow                 0                 0                 0
 Judged DRC markers                    23,045 (V6)       0                 not run
 Stock-rule markers, not judged        223,159           168,773           not run
-Static drop, VDD / VSS                1.61% / 1.74%     1.05% / 1.32%     see below
+Static drop, VDD / VSS                1.61% / 1.74%     1.05% / 1.32%     1.05% / 1.32%
 Clock latency, worst mean, SS         497.5             486.6             same tree
 Clock skew                            52.8              57.7              same tree
 Port skew                             42.0              48.3              same tree
 Hold buffers, share of spine area     2,594, 7.8%       2,767, 8.3%       2,767 + ECO
 SLVT cells                            2,110, 11.6%      2,096, 11.4%      2,096 + ECO
-Spine cell area                       2,432.7 um2       2,443.9 um2       see below
+Spine cell area                       2,432.7 um2       2,443.9 um2       2,445.6 um2
+Spine cells                           18,158            18,337            18,351
 ===================================== ================= ================= =================
 
 The worst shift-mode setup path is now the bounded ``s_axi_aresetn`` path to

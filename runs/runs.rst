@@ -62,8 +62,8 @@ Run          Stage reached                    WNS (ps)  TNS (ps)  Hold (ps)    O
 isu_top r01  synthesis, partitions boxed      n/a       n/a       n/a          n/a        n/a   1,852 (14,033 cells)
 isu_top r02  placement and global route       +21.7     0         +0.7 ideal   0          n/a   spine 10.8% used
 isu_top r03  routed and GDS, r08 views        +30.9     0         -35.1 shift  0          n/a   2,398 (17,701 cells)
-isu_top r04  ECO, sign-off, final views        +33.8     0         -9.2 shift   0          23045 2,433 (18,154 cells)
-isu_top r05  denser grid, sign-off, ECO        +82.9     0         +2.0 shift   0          0     2,444 (18,337 cells)
+isu_top r04  ECO, sign-off, final views       +33.8     0         -9.2 shift   0          23045 2,433 (18,154 cells)
+isu_top r05  denser grid, sign-off, ECO       +82.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
 ============ ================================ ========= ========= ============ ========== ===== ==================
 
 From r03 the partitions are views written from a routed partition, r08's in
@@ -72,7 +72,7 @@ the sign-off's, with extracted parasitics, worst over modes and corners. The
 router's own check found no marker in r03, r04 or r05. The DRC deck was run on r04
 and r05, on 185 of 924 windows, and its count is the markers in rules that
 stock blocks do not break. In r05 the deck ran on the layout before the ECO,
-with the slack after it and the cell area before it. r04 and r05 ran on eight
+and the slack and cell area are those after it. r04 and r05 ran on eight
 threads.
 
 Records: ``isu_top_r01_synthesis.rst``, ``isu_top_r02_floorplan.rst``,
