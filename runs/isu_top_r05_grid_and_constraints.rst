@@ -151,23 +151,25 @@ cut its DRC windows::
 
 The round took 23 minutes with its report and GDS. A sign-off run on the ECO
 database without drc (``--only`` every other check, ``--out
-build/signoff/isu_top_eco``) then passed electrical, slack, routing, lvs, ir
-and the other layout checks.
+build/signoff/isu_top_eco``) then failed only the record::
+
+  SIGNOFF FAIL isu_top (not signed off): 28 passed; failed: record;
+  not applicable: frozen, antenna, rebuilt, faults; not run: drc
 
 Figures
 -------
 
 Slack is the sign-off's, in ps, with extracted parasitics and each corner timed
-alone. The column after the ECO is read from that run's timing reports. Hold
+alone. The column after the ECO is from the run without drc. Hold
 buffers and SLVT cells are the flow's counts before any ECO.
 
 ===================================== ================= ================= =================
 Figure                                r04, after ECO    r05, before ECO   r05, after ECO
 ===================================== ================= ================= =================
-Setup, func, SS / TT / FF             +33.8 / +108.4 /  +64.0 / +119.1 /  +82.9 / +119.1 /
+Setup, func, SS / TT / FF             +33.8 / +108.4 /  +64.0 / +119.1 /  +63.9 / +119.1 /
                                       +127.5            +138.2            +138.1
-Hold, func, SS / TT / FF              +22.7 / +16.9 /   +24.3 / +16.3 /   +39.8 / +22.8 /
-                                      +8.4              +9.2              +14.7
+Hold, func, SS / TT / FF              +22.7 / +16.9 /   +24.3 / +16.3 /   +24.1 / +16.3 /
+                                      +8.4              +9.2              +9.3
 Setup, shift, SS / TT / FF            +5,472.8 /        +85.8 / +120.8 /  +86.0 / +120.9 /
                                       +5,589.0 /        +139.1            +139.1
                                       +5,644.6
@@ -179,9 +181,9 @@ Global route overflow                 0                 0                 0
 Judged DRC markers                    23,045 (V6)       0                 not run
 Stock-rule markers, not judged        223,159           168,773           not run
 Static drop, VDD / VSS                1.61% / 1.74%     1.05% / 1.32%     1.05% / 1.32%
-Clock latency, worst mean, SS         497.5             486.6             same tree
-Clock skew                            52.8              57.7              same tree
-Port skew                             42.0              48.3              same tree
+Clock latency, worst mean, SS         497.5             486.6             486.6
+Clock skew                            52.8              57.7              58.1
+Port skew                             42.0              48.3              48.8
 Hold buffers, share of spine area     2,594, 7.8%       2,767, 8.3%       2,767 + ECO
 SLVT cells                            2,110, 11.6%      2,096, 11.4%      2,096 + ECO
 Spine cell area                       2,432.7 um2       2,443.9 um2       2,445.6 um2

@@ -63,7 +63,7 @@ isu_top r01  synthesis, partitions boxed      n/a       n/a       n/a          n
 isu_top r02  placement and global route       +21.7     0         +0.7 ideal   0          n/a   spine 10.8% used
 isu_top r03  routed and GDS, r08 views        +30.9     0         -35.1 shift  0          n/a   2,398 (17,701 cells)
 isu_top r04  ECO, sign-off, final views       +33.8     0         -9.2 shift   0          23045 2,433 (18,154 cells)
-isu_top r05  denser grid, sign-off, ECO       +82.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
+isu_top r05  denser grid, sign-off, ECO       +63.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
 ============ ================================ ========= ========= ============ ========== ===== ==================
 
 From r03 the partitions are views written from a routed partition, r08's in
