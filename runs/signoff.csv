@@ -13,16 +13,16 @@ isu_subcore,synth_cells,43043
 isu_subcore,timed_endpoints,29468
 isu_subcore,wire_length_um,319905
 isu_top,bench_issue_per_kcycle,950
-isu_top,cell_area_um2,2432.67
+isu_top,cell_area_um2,2445.61
 isu_top,core_area_um2,88865.3
 isu_top,die_area_um2,90040.2
-isu_top,excepted_endpoints,2
-isu_top,exceptions,3
-isu_top,hold_slack_ns,-0.009173
-isu_top,max_delays_ns,1.79754
+isu_top,excepted_endpoints,4
+isu_top,exceptions,6
+isu_top,hold_slack_ns,0.001964
+isu_top,max_delays_ns,6.42671
 isu_top,period_ns,1.111
 isu_top,power_mw,203.575
-isu_top,setup_slack_ns,0.033788
+isu_top,setup_slack_ns,0.063875
 isu_top,synth_cells,14033
-isu_top,timed_endpoints,18443
-isu_top,wire_length_um,235800
+isu_top,timed_endpoints,15594
+isu_top,wire_length_um,235425

@@ -10,51 +10,54 @@ instruction cache, buffers four instructions per warp and issues one warp
 instruction per cycle. Dependencies come from control fields that the compiler
 sets in every instruction, with no hardware scoreboard.
 
-![isu_top floorplan: four partitions around the spine](runs/isu_top_floorplan.png)
+The partition `isu_subcore` is **signed off**: its whole sign-off run passes
+(run r13, `SIGNOFF PASS isu_subcore`, 28 checks). The top `isu_top` is routed
+and streamed to GDS with the partition's hand-off views (isu_top r05). Its
+whole sign-off run before the final ECO failed only electrical (7 slew pins)
+and record. On the database after the ECO, every check passed, split over two
+runs: all but drc in one, which also wrote the top's figures with `--record`,
+and drc in the other (isu_top r06). No single whole run has judged that
+database, so the design as a whole is **not signed off**.
 
-The design is **not signed off**. The partition has been routed, streamed to
-GDS and run once through the whole sign-off (run r09: 24 checks pass,
-including setup and hold with extracted parasitics, DRC and LVS; electrical,
-IR drop, mutants and record fail). The top has been floorplanned and placed
-with estimated partition views. Every known miss stands in `signoff/pending`.
+![isu_top routed: four partitions around the spine](runs/isu_top_final.png)
 
 ## Targets and results
 
-Figures come from runs made on the commits up to `2c8e62b`. Run names refer to
-the records under `runs/` (r01 to r09 for the partition, isu_top r01 and r02
-for the top); `make function` is the sign-off command's lock, design, bench,
-coverage and mutant checks.
+Figures come from the runs named in the last column, made on commits up to
+`TOPCOMMIT`. Run names refer to the records under `runs/` (r01 to r13 for the
+partition, isu_top r01 to r06 for the top, f01 to f06 for flat timing).
+Figures that pass through the memories rest on their typical-only Liberty
+views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Issue rate, workload (per partition per 1,000 cycles) | at least 950 | 937 (missed, pending) | bench run `workload` |
-| Bench runs on the RTL | all pass | 12 of 12, and 3 of 3 in the second bench | `make function` |
-| Line and branch coverage | 90% | 99.8% lines, 99.8% branches | `signoff --only coverage` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 15 of 20 with both benches (27 / 13 by the main bench alone) | `make function` |
-| Partition cells at synthesis, `WARPS` = 12 | planned 24,000, at most 72,000 | 42,885 | r04 |
+| Issue rate, workload (per partition per 1,000 cycles) | at least 950 | 950 | r13 (bench run `workload`) |
+| Bench runs on the RTL | all pass | 12 of 12, and 3 of 3 in the second bench | r13, `make function` |
+| Line and branch coverage | 90% | 99.8% lines, 99.8% branches | r13 |
+| Mutants caught at the top, main bench alone (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | `runs/verif_mutants.rst` |
+| Mutants caught at the partition (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 15 of 20 | r13 |
+| Partition cells at synthesis, `WARPS` = 12 | planned 24,000, at most 72,000 | 43,043 | r13 |
 | Spine cells at synthesis | planned 14,000 | 14,033 | isu_top r01 |
-| Partition outline at 53% | about 1.5:1 | 159.894 x 106.92 um die (1.50) | r04 |
-| Partition setup slack, placed, SS, ideal clocks | at least -55 ps (this stage) | +19.6 ps | r04 |
-| Partition setup slack after the clock tree / at global route | 0 ps | +37.6 ps / +14.3 ps | r08 |
-| Partition hold slack after the clock tree, worst corner | 0 ps | +14.9 ps | r08 |
-| Partition global route overflow / router markers after detailed route | 0 / 0 | 0 / 0 | r08 |
-| Partition clock latency from its pin / skew, SS | 280 ps budget | 222 ps / 19 ps | r08 |
-| Channel between partitions of a row | at most 10 um | 0.378 um | isu_top r02 |
+| Partition outline | about 1.5:1, 53% at synthesis | 159.894 x 106.92 um die, 1.50:1, 52.98% | `runs/targets.rst` |
+| Partition setup / hold, extracted, both modes, SS, TT, FF | 0 ps | +32.6 ps / +7.6 ps | r13 |
+| Partition DRC, LVS, router markers, electrical | clean | pass | r13 |
+| Partition IR drop | 0.5% | 0.32% VDD, 0.30% VSS | r13 |
+| Partition power, workload, TT (estimate) | | 48.4 mW | r13 |
+| Partition clock latency from its pin / skew, SS | 280 ps budget | 211.1 ps mean / 25.7 ps | r10 |
+| Top setup / hold, sign-off, func, SS, TT, FF | 0 ps | +63.9 ps / +9.3 ps | isu_top r06 |
+| Top setup / hold, sign-off, shift | 0 ps | +86.0 ps / +2.0 ps | isu_top r06 |
+| Top global route overflow / router markers | 0 / 0 | 0 / 0 | isu_top r05 |
+| Top DRC, LVS | clean | pass (185 of 924 windows, as sign-off draws them) | isu_top r06 |
+| Top IR drop, fed at 182 bumps on M9 | 1.5% | 1.05% VDD, 1.32% VSS | isu_top r05 |
+| IR drop of both levels together | 2% | 1.37% VDD, 1.62% VSS | `runs/targets.rst` |
+| Channel between partitions of a row | at most 10 um | 0.378 um | `runs/targets.rst` |
 | Spine height | about 60 um | 61.56 um | isu_top r02 |
-| Spine setup slack, placed, SS (estimated partition views) | 0 ps | +21.7 ps | isu_top r02 |
-| Spine global route overflow | 0 | 0 | isu_top r02 |
+| Flat setup / hold, extracted, both levels, func / shift, SS and FF | 0 ps | +32.6 / +11.6 ps, +84.1 / +11.6 ps | f06 (r05 before its ECO) |
+| Insertion delay from `clk` / flat skew, SS | 595 ps (714 behind the divider) / 100 ps | 501.4 ps (520.3 ps behind it) / 57.7 ps | f06 |
+| SLVT share | at most 25% per level | 9.0% partition, 11.4% spine | `runs/targets.rst` |
+| Hold buffers | under 10% of cell area per level | 2.5% partition, 8.3% spine | `runs/targets.rst` |
+| Scan chains flushed, routed netlists | every bit at `scan_out` | 8 of 8 chains, 3,852 and 3,856 flops | `runs/scan_shift.rst` |
 | Four-state run: control outputs known after reset | no X | passed | `make fourstate` |
-| Early sign-off, both levels | PARTIAL, nothing failed | passed | `make subcore-early`, `make top-early` |
-| Partition setup / hold, extracted parasitics, both modes, SS and FF | 0 ps | +7.3 ps / +9.1 ps | r09 |
-| Partition slew | Liberty limits | 6,997 scan-enable pins over (unbuffered `scan_en`) | r09 |
-| Partition DRC / LVS | clean | pass / pass | r09 |
-| Partition power, workload (estimate) | | 48.5 mW | r09 |
-| Setup and hold with extracted parasitics, flat across both levels | 0 ps | not run | |
-| Insertion delay / flat skew | 595 ps (714 behind the divider) / 100 ps | not run | |
-| Static IR drop | 0.5% partition, 1.5% top | 0.769% VDD, 0.709% VSS in the partition; top not run | r09 |
-| SLVT share | at most 25% per level | 8.4% partition, 18.8% spine at synthesis | r04, isu_top r01 |
-| Hold buffers, partition | under 10% of cell area | about 2% (2,455 buffers) | r08 |
-| Top DRC, LVS | clean | not run | |
 
 ## Building
 
@@ -65,11 +68,14 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command, which CI runs: model tests, lock, design, bench and mutants, the four-state run and its spoiled cases, the partition through placement with its floorplan and flow-gate checks, and the early sign-off of both levels |
-| `make function` | `signoff` lock, design, bench and mutants |
+| `make test` | The test command, which CI runs: model tests; lock, design, bench, coverage and mutants; the four-state run and its spoiled cases; the partition through placement with its floorplan and flow-gate checks; the early sign-off of both levels |
+| `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make model` | The reference model's own tests |
-| `make subcore-place`, `make subcore-cts` | The partition through placement, then the clock tree |
-| `make top-synth`, `make top-place` | The top with the partitions as boxes |
+| `make signoff` | Both levels from the RTL to GDS, the whole sign-off of each, flat timing, the target checks with their planted faults and the scan flush (about three hours on eight threads, outside CI) |
+| `make subcore-place` ... `subcore-final`, `subcore-views`, `subcore-signoff` | The partition by stage, its hand-off views (one corner a session) and its whole sign-off |
+| `make top-place` ... `top-final`, `top-eco`, `top-signoff` | The top by stage, with the partition's views |
+| `make flat-sta`, `make target-checks`, `make target-checks-bad` | Flat timing across both levels, the targets that `signoff` does not measure, and their planted faults |
+| `make scan-shift`, `make scan-shift-bad` | A flush of every scan chain of the routed netlists, and the broken-chain cases that must fail |
 
 ## Repository
 
@@ -90,32 +96,41 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 Every sign-off check that fails stands in `signoff/pending` with its figure.
 Beyond that list, these are known and open:
 
-- The partition's routed database (runs r08 and r09) predates the last
-  floorplan change (clear space beside the clock pin). Its abstract views, the
-  top's routing and GDS, the top's whole sign-off run and flat timing with
-  extracted parasitics across both levels do not exist yet. The top is
-  placed with partition views estimated from the placed partition.
-- The clock budget's measured figures, insertion delay and flat skew, and the
-  top's IR drop, DRC and LVS have not been run.
-- The workload issues 937 operations per partition per 1,000 cycles against
-  the goal of 950. The bench's per-warp counts show issue concentrated on the
-  youngest warps, as greedy-then-youngest selection does: 6 of 48 warps never
-  issue in 11,800 cycles, so their blocks wait at their entry barrier. That is
-  the likely cause of the idle slots, but it has not been traced.
+- The top has no single whole sign-off run on its final database. Its
+  checks passed in two runs beside each other (isu_top r06). Shift-mode hold
+  at FF has only +2.0 ps of margin.
+- Flat timing (f06) and the scan flush ran on the top's netlist before its
+  ECO, which resized 26 cells and added 4 buffers.
+- `scan_en` transitions are never timed: the functional mode holds it at 0
+  and shift mode at 1. The flow, with `scan_en` free, reads -69.9 ps of hold
+  from `scan_en` to the AXI4-Lite registers' scan enables.
+- Two 0.2 um M8 pieces in each port strip break M8.S.6 and M8.S.8, rules that
+  the sign-off does not judge (isu_top r05).
+- The RTL was frozen at `7e32109`. One change followed, to assertions only
+  (`e119215` and `dff8973`): the partition's checks wait for a first reset, because the
+  top's gate-level runs from random starts failed before the registered reset
+  arrived. Synthesis removes the arming flop with the assertions.
+- The Statement of Work puts the spine scan segment at the start of each top
+  chain. It is at the end, behind `u_subcore3`, because the equivalence check
+  compares every input of a hardened block and cannot be told that the
+  partition's `scan_in` pins are inserted (Plainview-ISU plan, Scan).
+- The locked limits give the memories' power as `power.macro_mw`, which
+  `signoff` adds to their own Liberty power. The partition's drop is therefore
+  computed with 30.4 mW of memory power against the 10.0 mW that the
+  Statement of Work gives, and passes with it.
+- The workload meets its goal of 950 with no margin. The two select slots that
+  each held variable-latency operation still costs follow from the queue's
+  drain rule (design review S1).
+- Survivors: one top mutant (15) is caught only by the second bench, and one
+  (101, `next_line_held`) has no input that reaches it. At the partition,
+  mutants 14, 31, 105, 110 and 111 survive (`runs/verif_mutants.rst`).
 - One warp alone issues at most four instructions in five cycles, because its
   buffer entries are counted from fetch select until the cycle after select.
-  The plan asked for a fetch-to-select loop of four cycles.
-- The partition maps to 42,885 cells at `WARPS` = 12 against the plan's
+- The partition maps to 43,043 cells at `WARPS` = 12 against the plan's
   24,000, mostly enable multiplexers in front of flops (ASAP7 has no enable
   flop).
-- Five control mutants survive: the prefetch probe's buffer test and a
-  line-buffer wait flag's reset (no port effect found), the redirect match
-  stuck at 0 (a warp then refetches every cycle, which changes only fetch-slot
-  use), and the redirect match stuck at 1 and the wait-flag clear on a
-  redirect, which the second bench catches only when the roles are given to
-  one particular warp. The main bench alone catches 13 of 20 control mutants,
-  below the 14 that a release requires.
+- The scan flush is two-state and zero-delay, and the project has no capture
+  mode. The four-state run leaves out the RTL's concurrent assertions, which
+  Icarus cannot read.
 - The reference model has its own tests but has not been compared with the RTL
   cycle by cycle.
-- The four-state run leaves out the RTL's concurrent assertions, which Icarus
-  cannot read, and does not judge `scan_out` while `scan_en` is low.
