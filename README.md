@@ -24,7 +24,7 @@ database, so the design as a whole is **not signed off**.
 ## Targets and results
 
 Figures come from the runs named in the last column, made on commits up to
-`TOPCOMMIT`. Run names refer to the records under `runs/` (r01 to r13 for the
+`cbcd4cc`. Run names refer to the records under `runs/` (r01 to r13 for the
 partition, isu_top r01 to r06 for the top, f01 to f06 for flat timing).
 Figures that pass through the memories rest on their typical-only Liberty
 views and are estimates.
