@@ -87,75 +87,75 @@ The top takes up part of the difference at the partition pins (see below).
 Both levels
 -----------
 
-Measured by flat run f04: the routed top isu_top r04 with the delivered
-partition views in all four places, the pairing that the top was routed
-with. Latencies count from the ``clk`` port.
+Measured by flat run f07: the routed top after its ECO (isu_top r05 and r06)
+with the delivered partition views in all four places. Latencies count from
+the ``clk`` port. The tables are printed by ``tests/targets/clock_table.py``
+from the run's ``func_slow`` and ``func_fast`` folders.
 
-========================== ============ ======================= =======================
-Sinks                      Budget (ps)  SS (ps)                 FF (ps)
-========================== ============ ======================= =======================
-``u_subcore0`` clock pin   210 to 230   274.1                   165.1
-``u_subcore1`` clock pin   210 to 230   262.4                   154.4
-``u_subcore2`` clock pin   210 to 230   274.2                   165.2
-``u_subcore3`` clock pin   210 to 230   262.6                   154.6
-``u_subcore0`` flops       460 to 540   463.4 (453.5 to 479.1)  279.8 (273.0 to 291.7)
-``u_subcore1`` flops       460 to 540   451.4 (441.4 to 467.1)  269.0 (262.2 to 280.9)
-``u_subcore2`` flops       460 to 540   463.5 (453.6 to 479.3)  279.9 (273.1 to 291.8)
-``u_subcore3`` flops       460 to 540   451.6 (441.6 to 467.3)  269.2 (262.4 to 281.1)
-Spine registers (2,770)    470 to 530   458.4 (448.4 to 468.3)  268.6 (261.8 to 276.3)
-AXI4-Lite registers (78)   470 to 530   498.0 (495.0 to 501.6)  284.0 (281.4 to 287.4)
-========================== ============ ======================= =======================
+======================== =========== ====================== ======================
+Sinks                    Budget (ps) SS (ps)                FF (ps)
+======================== =========== ====================== ======================
+``u_subcore0`` clock pin 210 to 230  264.5                  163.6
+``u_subcore1`` clock pin 210 to 230  256.6                  156.2
+``u_subcore2`` clock pin 210 to 230  264.4                  163.5
+``u_subcore3`` clock pin 210 to 230  256.8                  156.3
+``u_subcore0`` flops     460 to 540  453.9 (444.0 to 469.7) 278.3 (271.5 to 290.2)
+``u_subcore1`` flops     460 to 540  445.5 (435.6 to 461.3) 270.7 (263.9 to 282.6)
+``u_subcore2`` flops     460 to 540  453.8 (443.9 to 469.6) 278.2 (271.4 to 290.1)
+``u_subcore3`` flops     460 to 540  445.7 (435.8 to 461.5) 270.9 (264.1 to 282.8)
+Spine registers (2,770)  470 to 530  438.8 (430.8 to 447.2) 253.9 (247.9 to 260.1)
+AXI4-Lite registers (78) 470 to 530  486.6 (484.2 to 488.9) 277.0 (274.8 to 279.3)
+======================== =========== ====================== ======================
 
 The 24 memories, at SS, each against the 460 to 540 ps budget of partition
 sinks:
 
-================================= ============== ============== ============== ==============
-Memory clock pin                  ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
-================================= ============== ============== ============== ==============
-``u_data_way0.u_ram/clk``         472.0          460.0          472.2          460.2
-``u_data_way1.u_ram/clk``         467.3          455.2          467.4          455.4
-``u_tag_way0.u_ram/clk``          475.0          463.0          475.2          463.2
-``u_tag_way1.u_ram/clk``          469.8          457.8          470.0          458.0
-``u_ram_high.u_macro/rclk, wclk`` 479.7, 479.8   467.7, 467.8   479.9, 480.0   467.9, 468.0
-``u_ram_low.u_macro/rclk, wclk``  474.0, 474.0   462.0, 462.0   474.2, 474.2   462.2, 462.2
-================================= ============== ============== ============== ==============
+==================================== ============== ============== ============== ==============
+Memory clock pin                     ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
+==================================== ============== ============== ============== ==============
+``u_l0_cache.u_data_way0.u_ram/clk`` 462.6          454.2          462.5          454.4
+``u_l0_cache.u_data_way1.u_ram/clk`` 457.8          449.4          457.7          449.6
+``u_l0_cache.u_tag_way0.u_ram/clk``  465.6          457.2          465.5          457.4
+``u_l0_cache.u_tag_way1.u_ram/clk``  460.4          452.0          460.3          452.2
+``u_ram_high.u_macro/rclk, wclk``    470.3, 470.4   461.9, 462.0   470.1, 470.3   462.1, 462.2
+``u_ram_low.u_macro/rclk, wclk``     464.6, 464.6   456.2, 456.2   464.5, 464.4   456.4, 456.4
+==================================== ============== ============== ============== ==============
 
 And at FF:
 
-================================= ============== ============== ============== ==============
-Memory clock pin                  ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
-================================= ============== ============== ============== ==============
-``u_data_way0.u_ram/clk``         284.7          273.9          284.8          274.1
-``u_data_way1.u_ram/clk``         281.3          270.5          281.4          270.7
-``u_tag_way0.u_ram/clk``          285.9          275.1          286.0          275.3
-``u_tag_way1.u_ram/clk``          282.3          271.5          282.4          271.7
-``u_ram_high.u_macro/rclk, wclk`` 287.3, 287.4   276.5, 276.6   287.4, 287.5   276.7, 276.8
-``u_ram_low.u_macro/rclk, wclk``  284.4, 284.3   273.6, 273.6   284.5, 284.5   273.8, 273.7
-================================= ============== ============== ============== ==============
+==================================== ============== ============== ============== ==============
+Memory clock pin                     ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
+==================================== ============== ============== ============== ==============
+``u_l0_cache.u_data_way0.u_ram/clk`` 283.3          275.7          283.2          275.8
+``u_l0_cache.u_data_way1.u_ram/clk`` 279.8          272.2          279.7          272.4
+``u_l0_cache.u_tag_way0.u_ram/clk``  284.4          276.8          284.3          277.0
+``u_l0_cache.u_tag_way1.u_ram/clk``  280.8          273.2          280.7          273.4
+``u_ram_high.u_macro/rclk, wclk``    285.9, 285.9   278.3, 278.3   285.8, 285.8   278.4, 278.5
+``u_ram_low.u_macro/rclk, wclk``     282.9, 282.9   275.3, 275.3   282.8, 282.8   275.5, 275.4
+==================================== ============== ============== ============== ==============
 
 Against the targets:
 
 =================================== ========== ========== ==========
 Figure                              SS         FF         Limit
 =================================== ========== ========== ==========
-Insertion, latest ``clk`` sink      511.0 ps   310.7 ps   595 ps
-Insertion, latest ``axi_clk`` sink  533.7 ps   305.2 ps   714 ps
-Skew over all 30,864 sinks          60.2 ps    30.0 ps    100 ps
+Insertion, latest ``clk`` sink      501.1 ps   309.1 ps   595 ps
+Insertion, latest ``axi_clk`` sink  520.4 ps   296.5 ps   714 ps
+Skew over all 30,864 sinks          58.1 ps    42.3 ps    100 ps
 =================================== ========== ========== ==========
 
 Both targets are met at both corners. The latest ``clk`` sink is a buffer
-control flop of ``u_subcore2`` (``u_ibuf.control[1][32]``), and the latest
-``axi_clk`` sink is ``u_axi_slave.s_axi_rdata[22]``. The insertion figures are
-late arrivals, so they stand about 5% above the midway figures of the tables.
+control flop of ``u_subcore0`` (``u_ibuf.control[1][32]``), and the latest
+``axi_clk`` sink is ``u_axi_slave.write_address[10]``. The insertion figures
+are late arrivals, so they stand about 5% above the midway figures of the
+tables.
 
 The sinks do not sit in the planned windows, and they need not. The top brings
-``clk`` to the partition pins 30 to 45 ps later than planned, and the sinks
-then lie between 441 and 502 ps at SS. The east pair (``u_subcore1`` and
-``3``) is clocked 12 ps before the west pair, and the AXI4-Lite registers
-40 ps after the spine registers. Those two offsets make the 60.2 ps of skew.
-The top routed against r08's views (run f02) gave 51.6 ps and 496.1 ps.
-
-The rebuilt top r05 (run f06, ``runs/flat_timing.rst``) gives 501.4 ps of
-``clk`` insertion, 520.3 ps behind the divider and 57.7 ps of skew at SS, and
-309.4 ps, 296.5 ps and 42.2 ps at FF. The per-sink tables above are those of
-f04 and were not refreshed for r05.
+``clk`` to the partition pins 27 to 35 ps later than planned, and the sinks
+then lie between 431 and 489 ps at SS. The east pair (``u_subcore1`` and
+``3``) is clocked 8 ps before the west pair, the spine registers 7 to 15 ps before
+the partition flops, and the AXI4-Lite registers 48 ps after the spine
+registers. The spread from the earliest spine register to the latest
+AXI4-Lite register makes the 58.1 ps of skew. The top r04 (run f04) gave
+60.2 ps and 511.0 ps, and the top routed against r08's views (run f02) gave
+51.6 ps and 496.1 ps.

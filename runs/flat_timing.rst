@@ -281,3 +281,27 @@ No loaded net is without parasitics. The latest ``axi_clk`` sink arrives at
 partition's own paths, as in f05, and the paths across the partition pins
 keep at least 19.5 ps of hold at FF.
 
+
+f07: the top after its ECO with the delivered partition
+-------------------------------------------------------
+
+The ECO of isu_top r05 resized 26 cells and added 4 buffers, and the sign-off
+runs of r06 judged that database. ``make flat-sta`` now reads the ECO's
+``6_final.v`` and SPEF by default (``build/isu_top/results/asap7/isu_top/eco``),
+with the delivered partition views in all four places. Every item passed.
+
+===== ====== ============ ========== ================== ========== ==================
+Mode  Corner Setup (ps)   Hold (ps)  Insertion (ps)     Skew (ps)  Across the pins,
+                                                                   setup / hold (ps)
+===== ====== ============ ========== ================== ========== ==================
+func  SS     +32.6        +32.3      501.1 (595)        58.1       +206.1 / +58.2
+func  FF     +138.1       +11.6      309.1 (595)        42.3       +347.8 / +19.5
+shift SS     +84.1        +32.3                                    +5,596.1 / +58.2
+shift FF     +137.4       +11.6                                    +5,777.8 / +19.5
+===== ====== ============ ========== ================== ========== ==================
+
+The latest ``axi_clk`` sink arrives at 520.4 ps at SS (296.5 ps at FF) against
+its 714 ps limit. The figures move by at most 0.4 ps from f06. As before, the
+worst setup and hold are inside the partitions, and the ECO touched none of
+them. Flat timing reads 11.6 ps of hold in shift mode at FF, where the
+sign-off's run on the partition's Liberty views reads 2.0 ps (isu_top r06).

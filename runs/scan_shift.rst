@@ -112,3 +112,19 @@ Each chain runs through the four partition chains (874 or 875 flops each) and
 then the spine segment (356 flops), 3,852 or 3,856 flops in all, with the
 spine segment at the end as the top's scan stitch now places it.
 ``make scan-shift-bad`` was not repeated on these netlists.
+
+After the top's ECO
+-------------------
+
+``make scan-shift`` and ``make scan-shift-bad`` now read the ECO's netlist
+(``build/isu_top/results/asap7/isu_top/eco/6_final.v``, which matches the top's
+``final.odb``) with the delivered partition's ``6_final.v``. Both passed::
+
+  SCAN SHIFT PASS: 8 chains, 7792 cycles, 31344 bits checked, no mismatch
+  SCAN SHIFT FAIL: 1 of 8 chains, 2064 of 31344 bits mismatched
+  SCAN-SHIFT-BAD PASS: chain 5 failed as planted (output follows latency 3855 inverted), the other chains passed
+  SCAN SHIFT FAIL: 1 of 8 chains, 450 of 7508 bits mismatched
+  SCAN-SHIFT-BAD PASS: chain 2 failed as planted (output stuck at 1), the other chains passed
+
+The chains are those of r05 (3,852 and 3,856 flops), since the ECO resized
+cells and added buffers off the chains.
