@@ -132,7 +132,7 @@ signoff:
 	$(MAKE) subcore-signoff
 	$(MAKE) top-place top-cts top-grt top-route top-final top-eco
 	$(MAKE) top-signoff
-	$(MAKE) flat-sta target-checks target-checks-bad scan-shift scan-shift-bad
+	$(MAKE) flat-sta scan-enable-sta scan-enable-sta-bad target-checks target-checks-bad scan-shift scan-shift-bad
 
 include flow/isu_top/top.mk
 include tests/fourstate/fourstate.mk

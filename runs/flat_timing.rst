@@ -305,3 +305,43 @@ its 714 ps limit. The figures move by at most 0.4 ps from f06. As before, the
 worst setup and hold are inside the partitions, and the ECO touched none of
 them. Flat timing reads 11.6 ps of hold in shift mode at FF, where the
 sign-off's run on the partition's Liberty views reads 2.0 ps (isu_top r06).
+
+f08: ``scan_en`` transitions at the shift clock
+-----------------------------------------------
+
+Both sign-off modes hold ``scan_en`` by case analysis, 0 in func and 1 in
+shift, so neither times its edges into and out of shift. ``make
+scan-enable-sta`` reads the shift-mode SDC and then
+``tests/targets/scan_enable_free.sdc``, which lifts that case analysis, so
+``scan_en`` is timed as an input with the shift-mode port budget (4,000 ps
+late and 0 ps early, from the mean clock arrival, at a 10 ns clock). The flat
+script reports the paths from ``scan_en`` (``FLAT_FROM_PORTS``), and
+``tests/targets/flat_timing.py`` judges them. Netlists and parasitics are
+those of f07.
+
+====== ========================== ========================== ==========================
+Corner All paths, setup / hold    From ``scan_en``, setup    From ``scan_en``, hold
+====== ========================== ========================== ==========================
+SS     +84.1 / +32.3 ps           +4,944.1 ps                +47.7 ps
+FF     +137.4 / +11.6 ps          +5,373.8 ps                +33.2 ps
+====== ========================== ========================== ==========================
+
+The worst hold from ``scan_en`` at FF ends on a spine register of the fill
+router (``u_fill_router.partition_fill_data[70]``). The latest arrival at
+SS, at a partition's counter flop, comes about 930 ps after the port, which
+is the depth of the ``scan_en`` buffer trees of both levels. A diagnostic
+run of the functional SDC at SS with ``scan_en`` lifted the same way, and
+its functional budget of 555 ps, missed setup from ``scan_en`` by 103.4 ps,
+at the AXI4-Lite registers (``u_axi_slave.s_axi_arready``). Its worst slack
+over all paths, -499.9 ps, was not in its path reports and was not traced.
+``scan_en`` therefore cannot switch within one functional cycle, and the
+design has no at-speed capture mode.
+
+``make scan-enable-sta-bad`` keeps ``scan_en`` held and must find no path
+from it. It did::
+
+  flat FAIL: no timed path from scan_en
+
+The first version of the path search kept both searches' results before
+reading them, and ``sta`` crashed, since each search frees the paths of the
+one before. The script now reads each slack at once.

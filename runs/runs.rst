@@ -64,7 +64,8 @@ isu_top r02  placement and global route       +21.7     0         +0.7 ideal   0
 isu_top r03  routed and GDS, r08 views        +30.9     0         -35.1 shift  0          n/a   2,398 (17,701 cells)
 isu_top r04  ECO, sign-off, final views       +33.8     0         -9.2 shift   0          23045 2,433 (18,154 cells)
 isu_top r05  denser grid, sign-off, ECO       +63.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
-isu_top r06  sign-off after the ECO           +63.9     0         +2.0 shift   0          0      2,446 (18,351 cells)
+isu_top r06  sign-off after the ECO           +63.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
+isu_top r07  whole sign-off, SIGNOFF PASS     +63.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
 ============ ================================ ========= ========= ============ ========== ===== ==================
 
 From r03 the partitions are views written from a routed partition, r08's in
@@ -78,7 +79,8 @@ threads.
 
 Records: ``isu_top_r01_synthesis.rst``, ``isu_top_r02_floorplan.rst``,
 ``isu_top_r03_clock_tree.rst``, ``isu_top_r04_final_views.rst`` and
-``isu_top_r05_grid_and_constraints.rst``. The pictures ``isu_top_floorplan.png``,
-``isu_top_placed.png`` and ``isu_top_final.png`` (``make top-picture``) show r05
-before its ECO. The sign-off of the final database after the
-ECO is ``isu_top_r06_eco_signoff.rst``.
+``isu_top_r05_grid_and_constraints.rst``. The pictures ``isu_top_floorplan.png``
+and ``isu_top_placed.png`` (``make top-picture``) show r05, and
+``isu_top_final.png`` the final database after its ECO. The sign-off of that
+database split over two runs is ``isu_top_r06_eco_signoff.rst``, and its whole
+run, which passed, is ``isu_top_r07_whole_signoff.rst``.

@@ -149,6 +149,27 @@ if {$boundary_pins ne ""} {
 }
 report_tns -digits 1 > $out_dir/tns.rpt
 
+# Paths from chosen input ports, for a diagnostic run that times a port which the sign-off modes hold.
+set from_setup ""
+set from_hold ""
+if {[info exists ::env(FLAT_FROM_PORTS)] && $::env(FLAT_FROM_PORTS) ne ""} {
+  set from_ports [get_ports $::env(FLAT_FROM_PORTS)]
+  report_checks -path_delay max -from $from_ports -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $out_dir/from_setup.rpt
+  report_checks -path_delay min -from $from_ports -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $out_dir/from_hold.rpt
+  # Each search frees the paths of the one before, so read the slack at once.
+  foreach {delay name} {max from_setup min from_hold} {
+    set paths [find_timing_paths -path_delay $delay -from $from_ports]
+    if {[llength $paths] == 0} {
+      puts "flat FAIL: no timed path from $::env(FLAT_FROM_PORTS)"
+      exit 1
+    }
+    set $name [get_property [lindex $paths 0] slack]
+  }
+  puts "flat $design $mode: from $::env(FLAT_FROM_PORTS) setup [format %.1f $from_setup] ps, hold [format %.1f $from_hold] ps"
+}
+
 check_setup -verbose > $out_dir/check_setup.rpt
 
 step slack
@@ -202,9 +223,13 @@ step partition
 
 # SUMMARY
 set summary [open $out_dir/summary.tsv w]
-puts $summary "design\tmode\tcorner\tsetup_ps\thold_ps\tsinks\tunannotated\tboundary_setup_ps\tboundary_hold_ps"
-puts $summary [format "%s\t%s\t%s\t%.1f\t%.1f\t%d\t%d\t%s\t%s" $design $mode $corner_tag $setup_slack $hold_slack \
-  $sink_count $unannotated $boundary_setup $boundary_hold]
+set from_names ""
+if {$from_setup ne ""} {
+  set from_names $::env(FLAT_FROM_PORTS)
+}
+puts $summary "design\tmode\tcorner\tsetup_ps\thold_ps\tsinks\tunannotated\tboundary_setup_ps\tboundary_hold_ps\tfrom_ports\tfrom_setup_ps\tfrom_hold_ps"
+puts $summary [format "%s\t%s\t%s\t%.1f\t%.1f\t%d\t%d\t%s\t%s\t%s\t%s\t%s" $design $mode $corner_tag $setup_slack $hold_slack \
+  $sink_count $unannotated $boundary_setup $boundary_hold $from_names $from_setup $from_hold]
 close $summary
 
 puts "flat $design $mode $corner_tag: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\

@@ -83,6 +83,17 @@ def main():
         if summary.get("boundary_setup_ps") and summary.get("boundary_hold_ps"):
             print(f"note  across the partition pins {mode} {corner}: setup "
                   f"{float(summary['boundary_setup_ps']):+.1f} ps, hold {float(summary['boundary_hold_ps']):+.1f} ps")
+        if summary.get("from_ports"):
+            try:
+                from_setup = number(summary, "from_setup_ps", run / "summary.tsv")
+                from_hold = number(summary, "from_hold_ps", run / "summary.tsv")
+            except Failed as error:
+                judge(f"flat from {summary['from_ports']}", False, str(error))
+                continue
+            judge(f"flat setup from {summary['from_ports']} {mode} {corner}", from_setup >= 0,
+                  f"{from_setup:+.1f} ps (limit 0), from {run}")
+            judge(f"flat hold from {summary['from_ports']} {mode} {corner}", from_hold >= 0,
+                  f"{from_hold:+.1f} ps (limit 0), from {run}")
         if mode != "func":
             continue
 

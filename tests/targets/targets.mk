@@ -1,4 +1,4 @@
-.PHONY: flat-sta target-checks target-checks-bad
+.PHONY: flat-sta scan-enable-sta scan-enable-sta-bad target-checks target-checks-bad
 
 CHECKS_DIR = build/checks
 TARGET_PYTHON = openroad -python -exit
@@ -43,6 +43,29 @@ flat-sta:
 	done
 	python3 tests/targets/flat_timing.py $(addprefix $(FLAT_OUT)/,$(FLAT_RUNS)) --budget > $(FLAT_OUT)/judged.txt; \
 	  status=$$?; cat $(FLAT_OUT)/judged.txt; exit $$status
+
+# SCAN ENABLE TRANSITIONS
+# Both sign-off modes hold scan_en, so its edges into and out of shift are timed here, against the shift clock
+# with the shift-mode port budget. The bad case keeps scan_en held and must find no path from it.
+SCAN_ENABLE_OUT ?= $(CHECKS_DIR)/scan_enable
+scan-enable-sta:
+	mkdir -p $(SCAN_ENABLE_OUT)
+	for corner in slow fast; do \
+	  $(FLAT_ENV) FLAT_DESIGN=isu_top FLAT_MODE=shift FLAT_CORNER=$$corner FLAT_SDC=constraints/isu_top_shift.sdc \
+	    FLAT_EXTRA_SDC=tests/targets/scan_enable_free.sdc FLAT_FROM_PORTS=scan_en FLAT_OUT=$(SCAN_ENABLE_OUT)/$$corner \
+	    sta -threads 2 -no_splash -exit flow/sta/flat.tcl > $(SCAN_ENABLE_OUT)/$$corner.log 2>&1 \
+	    || { tail -5 $(SCAN_ENABLE_OUT)/$$corner.log; echo "scan-enable-sta FAIL: $$corner"; exit 1; }; \
+	  python3 tests/targets/flat_timing.py $(SCAN_ENABLE_OUT)/$$corner || exit 1; \
+	done
+
+scan-enable-sta-bad:
+	mkdir -p $(SCAN_ENABLE_OUT)
+	if $(FLAT_ENV) FLAT_DESIGN=isu_top FLAT_MODE=shift FLAT_CORNER=fast FLAT_SDC=constraints/isu_top_shift.sdc \
+	    FLAT_FROM_PORTS=scan_en FLAT_OUT=$(SCAN_ENABLE_OUT)/held \
+	    sta -threads 2 -no_splash -exit flow/sta/flat.tcl > $(SCAN_ENABLE_OUT)/held.log 2>&1; then \
+	  echo "scan-enable-sta-bad FAIL: a held scan_en gave timed paths"; exit 1; \
+	fi
+	grep "no timed path from scan_en" $(SCAN_ENABLE_OUT)/held.log
 
 # TARGET CHECKS
 # Each check runs even when an earlier one fails, and the target fails if any did.

@@ -10,22 +10,19 @@ instruction cache, buffers four instructions per warp and issues one warp
 instruction per cycle. Dependencies come from control fields that the compiler
 sets in every instruction, with no hardware scoreboard.
 
-The partition `isu_subcore` is **signed off**: its whole sign-off run passes
-(run r13, `SIGNOFF PASS isu_subcore`, 28 checks). The top `isu_top` is routed
-and streamed to GDS with the partition's hand-off views (isu_top r05). Its
-whole sign-off run before the final ECO failed only electrical (7 slew pins)
-and record. On the database after the ECO, every check passed, split over two
-runs: all but drc in one, which also wrote the top's figures with `--record`,
-and drc in the other (isu_top r06). No single whole run has judged that
-database, so the design as a whole is **not signed off**.
+Both levels are **signed off**. The partition `isu_subcore` passes its whole
+sign-off run (run r13, `SIGNOFF PASS isu_subcore`, 28 checks), and the top
+`isu_top`, routed to GDS with the partition's hand-off views and finished by
+a scripted ECO, passes its whole run on the final database (isu_top r07,
+`SIGNOFF PASS isu_top`, 29 checks, the partition's run r13 among them).
 
 ![isu_top routed: four partitions around the spine](runs/isu_top_final.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, made on commits up to
-`cbcd4cc`. Run names refer to the records under `runs/` (r01 to r13 for the
-partition, isu_top r01 to r06 for the top, f01 to f06 for flat timing).
+`COMMIT`. Run names refer to the records under `runs/` (r01 to r13 for the
+partition, isu_top r01 to r07 for the top, f01 to f07 for flat timing).
 Figures that pass through the memories rest on their typical-only Liberty
 views and are estimates.
 
@@ -44,19 +41,20 @@ views and are estimates.
 | Partition IR drop | 0.5% | 0.32% VDD, 0.30% VSS | r13 |
 | Partition power, workload, TT (estimate) | | 48.4 mW | r13 |
 | Partition clock latency from its pin / skew, SS | 280 ps budget | 211.1 ps mean / 25.7 ps | r10 |
-| Top setup / hold, sign-off, func, SS, TT, FF | 0 ps | +63.9 ps / +9.3 ps | isu_top r06 |
-| Top setup / hold, sign-off, shift | 0 ps | +86.0 ps / +2.0 ps | isu_top r06 |
+| Top setup / hold, sign-off, func, SS, TT, FF | 0 ps | +63.9 ps / +9.3 ps | isu_top r07 |
+| Top setup / hold, sign-off, shift | 0 ps | +86.0 ps / +2.0 ps | isu_top r07 |
 | Top global route overflow / router markers | 0 / 0 | 0 / 0 | isu_top r05 |
-| Top DRC, LVS | clean | pass (185 of 924 windows, as sign-off draws them) | isu_top r06 |
-| Top IR drop, fed at 182 bumps on M9 | 1.5% | 1.05% VDD, 1.32% VSS | isu_top r05 |
+| Top DRC, LVS | clean | pass (185 of 924 windows, as sign-off draws them) | isu_top r07 |
+| Top IR drop, fed at 182 bumps on M9 | 1.5% | 1.05% VDD, 1.32% VSS | isu_top r06, r07 (worst rail) |
 | IR drop of both levels together | 2% | 1.37% VDD, 1.62% VSS | `runs/targets.rst` |
 | Channel between partitions of a row | at most 10 um | 0.378 um | `runs/targets.rst` |
 | Spine height | about 60 um | 61.56 um | isu_top r02 |
-| Flat setup / hold, extracted, both levels, func / shift, SS and FF | 0 ps | +32.6 / +11.6 ps, +84.1 / +11.6 ps | f06 (r05 before its ECO) |
-| Insertion delay from `clk` / flat skew, SS | 595 ps (714 behind the divider) / 100 ps | 501.4 ps (520.3 ps behind it) / 57.7 ps | f06 |
+| Flat setup / hold, extracted, both levels, func / shift, SS and FF | 0 ps | +32.6 / +11.6 ps, +84.1 / +11.6 ps | f07 |
+| Insertion delay from `clk` / flat skew, SS | 595 ps (714 behind the divider) / 100 ps | 501.1 ps (520.4 ps behind it) / 58.1 ps | f07 |
+| `scan_en` edges at the shift clock, flat, setup / hold, SS and FF | 0 ps | +4,944 / +33.2 ps | f08 |
 | SLVT share | at most 25% per level | 9.0% partition, 11.4% spine | `runs/targets.rst` |
 | Hold buffers | under 10% of cell area per level | 2.5% partition, 8.3% spine | `runs/targets.rst` |
-| Scan chains flushed, routed netlists | every bit at `scan_out` | 8 of 8 chains, 3,852 and 3,856 flops | `runs/scan_shift.rst` |
+| Scan chains flushed, routed netlists after the ECO | every bit at `scan_out` | 8 of 8 chains, 3,852 and 3,856 flops | `runs/scan_shift.rst` |
 | Four-state run: control outputs known after reset | no X | passed | `make fourstate` |
 
 ## Building
@@ -75,6 +73,7 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 | `make subcore-place` ... `subcore-final`, `subcore-views`, `subcore-signoff` | The partition by stage, its hand-off views (one corner a session) and its whole sign-off |
 | `make top-place` ... `top-final`, `top-eco`, `top-signoff` | The top by stage, with the partition's views |
 | `make flat-sta`, `make target-checks`, `make target-checks-bad` | Flat timing across both levels, the targets that `signoff` does not measure, and their planted faults |
+| `make scan-enable-sta`, `make scan-enable-sta-bad` | Flat timing of `scan_en` edges at the shift clock, and the held case that must find no path |
 | `make scan-shift`, `make scan-shift-bad` | A flush of every scan chain of the routed netlists, and the broken-chain cases that must fail |
 
 ## Repository
@@ -96,16 +95,19 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 Every sign-off check that fails stands in `signoff/pending` with its figure.
 Beyond that list, these are known and open:
 
-- The top has no single whole sign-off run on its final database. Its
-  checks passed in two runs beside each other (isu_top r06). Shift-mode hold
-  at FF has only +2.0 ps of margin.
-- Flat timing (f06) and the scan flush ran on the top's netlist before its
-  ECO, which resized 26 cells and added 4 buffers.
-- `scan_en` transitions are never timed: the functional mode holds it at 0
-  and shift mode at 1. The flow, with `scan_en` free, reads -69.9 ps of hold
-  from `scan_en` to the AXI4-Lite registers' scan enables.
-- Two 0.2 um M8 pieces in each port strip break M8.S.6 and M8.S.8, rules that
-  the sign-off does not judge (isu_top r05).
+- Shift-mode hold at FF has only +2.0 ps of margin in the top's sign-off
+  (isu_top r07), and +11.6 ps in flat timing (f07).
+- The sign-off's drc ran on 185 of the top's 924 windows, as it draws them.
+  Other draws were not run.
+- Both sign-off modes hold `scan_en`. Its edges are timed only by our own
+  flat run at the shift clock (f08, `make scan-enable-sta`: setup +4,944 ps,
+  hold +33.2 ps at FF). Its buffer trees take about 930 ps at SS, so
+  `scan_en` cannot switch within a functional cycle, and there is no at-speed
+  capture mode.
+- Two 0.2 um M8 pieces 40 nm apart in each port strip break M8.S.6 and
+  M8.S.8, rules that the sign-off does not judge (isu_top r05). They are the
+  only feed of the strip's rows, whose port buffers lose their supply without
+  them (isu_top r07), so a fix needs a change of the grid or the rows.
 - The RTL was frozen at `7e32109`. One change followed, to assertions only
   (`e119215` and `dff8973`): the partition's checks wait for a first reset, because the
   top's gate-level runs from random starts failed before the registered reset
