@@ -21,7 +21,7 @@ a scripted ECO, passes its whole run on the final database (isu_top r07,
 ## Targets and results
 
 Figures come from the runs named in the last column, made on commits up to
-`COMMIT`. Run names refer to the records under `runs/` (r01 to r13 for the
+`bdb72a7`. Run names refer to the records under `runs/` (r01 to r13 for the
 partition, isu_top r01 to r07 for the top, f01 to f07 for flat timing).
 Figures that pass through the memories rest on their typical-only Liberty
 views and are estimates.
