@@ -9,7 +9,8 @@ RTL = $(wildcard rtl/pkg/*.sv rtl/*.sv)
 .PHONY: model test ci function signoff
 .PHONY: subcore-synth subcore-floorplan subcore-place subcore-report subcore-check subcore-check-faults
 .PHONY: subcore-early subcore-picture subcore-gate-faults
-.PHONY: subcore-cts subcore-grt subcore-route subcore-final subcore-views subcore-signoff subcore-report-routed
+.PHONY: subcore-cts subcore-grt subcore-route subcore-final subcore-eco subcore-views subcore-signoff \
+  subcore-report-routed
 
 model:
 	$(MAKE) -f model/model.mk model
@@ -71,9 +72,23 @@ subcore-final:
 	cp $(SUBCORE_RESULTS)/6_final.gds build/isu_subcore/final.gds
 	$(SUBCORE_FLOW) elapsed
 
+# ECO
+# A repair round on the routed database, written as its fill stage in a flow variant of its own, which then
+# goes through the final report and the GDS like the base. The final report's setup slack equals the
+# sign-off's, and a rebuild can end a few ps short of it, so the round repairs to 10 ps of setup margin.
+SUBCORE_ECO_FLOW = $(SUBCORE_FLOW) FLOW_VARIANT=eco
+SUBCORE_ECO_RESULTS = build/isu_subcore/results/asap7/isu_subcore/eco
+subcore-eco:
+	$(SUBCORE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(CURDIR)/$(SUBCORE_RESULTS) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+	$(SUBCORE_ECO_FLOW) do-6_report do-gds
+	cp $(SUBCORE_ECO_RESULTS)/6_final.odb build/isu_subcore/final.odb
+	cp $(SUBCORE_ECO_RESULTS)/6_final.gds build/isu_subcore/final.gds
+	$(SUBCORE_FLOW) elapsed
+
 # Clock latency to the flops and memory clock pins, hold buffer area, SLVT share and the scan_en tree
 subcore-report-routed:
-	$(SUBCORE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_subcore/report_routed.tcl RUN_LOG_NAME_STEM=6_9_report_routed
+	$(SUBCORE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_subcore/report_routed.tcl RUN_LOG_NAME_STEM=6_9_report_routed
 
 # Each timing view is written in a session of its own, with only its corner loaded. The set is written to a
 # scratch folder and moved in whole, READY included, so that the top never reads half of one.
@@ -81,10 +96,11 @@ SUBCORE_VIEWS = build/isu_subcore/views
 subcore-views:
 	rm -rf $(SUBCORE_VIEWS).new
 	for corner in slow fast typical; do \
-	  $(SUBCORE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_subcore/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(SUBCORE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/isu_subcore/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(SUBCORE_VIEWS).new || exit 1; \
 	done
-	cp $(SUBCORE_RESULTS)/6_final.v $(SUBCORE_RESULTS)/6_final.spef $(SUBCORE_RESULTS)/6_final.sdc $(SUBCORE_VIEWS).new/
+	cp $(SUBCORE_ECO_RESULTS)/6_final.v $(SUBCORE_ECO_RESULTS)/6_final.spef $(SUBCORE_ECO_RESULTS)/6_final.sdc \
+	  $(SUBCORE_VIEWS).new/
 	echo "commit $$(git rev-parse HEAD), written $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(SUBCORE_VIEWS).new/READY
 	rm -rf $(SUBCORE_VIEWS).old
 	if [ -d $(SUBCORE_VIEWS) ]; then mv $(SUBCORE_VIEWS) $(SUBCORE_VIEWS).old; fi
@@ -128,7 +144,8 @@ subcore-picture:
 # Rebuilds both levels from the RTL to GDS, then runs the sign-off command on each and the project's own checks.
 # It takes about three hours on eight threads and is not part of CI.
 signoff:
-	$(MAKE) subcore-place subcore-cts subcore-grt subcore-route subcore-final subcore-report-routed subcore-views
+	$(MAKE) subcore-place subcore-cts subcore-grt subcore-route subcore-final subcore-eco subcore-report-routed \
+	  subcore-views
 	$(MAKE) subcore-signoff
 	$(MAKE) top-place top-cts top-grt top-route top-final top-eco
 	$(MAKE) top-signoff

@@ -108,7 +108,7 @@ top-final:
 # goes through the final report and the GDS like the base.
 TOP_ECO_RESULTS = build/isu_top/results/asap7/isu_top/eco
 top-eco:
-	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/isu_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_HOLD_MARGIN=5
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.odb build/isu_top/final.odb

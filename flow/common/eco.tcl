@@ -1,7 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-source $::env(LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 
 # PARASITICS
 # Repair reads the routed database's extraction, once for each corner.
@@ -48,10 +55,15 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# The flow's layer range is set again, so that no repaired net leaves the level's own layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup_margin $setup_margin -hold_margin $::env(ECO_HOLD_MARGIN)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Only new and resized cells may move.
 foreach inst [$block getInsts] {
