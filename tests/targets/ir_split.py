@@ -59,7 +59,7 @@ def read_report(folder, level):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--partition", default="build/signoff/isu_subcore")
+    parser.add_argument("--partition", default="build/signoff/isu_subcore_pass")
     parser.add_argument("--top", default="build/signoff/isu_top")
     parser.add_argument("--plan", default="doc/plan.rst")
     args = parser.parse_args()

@@ -7,7 +7,7 @@ TARGET_PYTHON = openroad -python -exit
 TARGET_PARTITION_DB ?= build/isu_subcore/final.odb
 TARGET_PARTITION_SYNTH ?= build/isu_subcore/synth.v
 TARGET_TOP_DB ?= build/isu_top/final.odb
-TARGET_PARTITION_SIGNOFF ?= build/signoff/isu_subcore
+TARGET_PARTITION_SIGNOFF ?= build/signoff/isu_subcore_pass
 TARGET_TOP_SIGNOFF ?= build/signoff/isu_top
 
 FLAT_DESIGN ?= isu_top
