@@ -441,6 +441,21 @@ def read_slots():
             program.op(stall=rng.choice((1, 1, 2)), unit=rng.choice((0, 1, 2, 3)),
                        sources=writer.sources())
     program.exit()
+
+    # Reuse of cached lines. No set of the L0 holds more than two of the lines that these two
+    # programs and their next-line prefetches touch, so every partition requests each line once
+    # and the warps that start later hit. Lines 0xA36 and 0xA56 fall in set 22.
+    for name, first_line, length in (("reuse_mix", 0xA34, 40), ("reuse_long", 0xA54, 90)):
+        program.at(line_base(first_line))
+        program.label(name, entry=True)
+        for index in range(length):
+            if index % 7 == 4:
+                program.op(stall=1, unit=UNIT_LOAD_STORE, var_latency=1,
+                           sources=writer.sources(rng.choice((1, 2, 3))))
+            else:
+                program.op(stall=rng.choice((1, 1, 2, 2, 3)), unit=rng.choice((0, 1, 2, 3, 4)),
+                           sources=writer.sources())
+        program.exit()
     return program
 
 
@@ -545,6 +560,23 @@ def exit_reuse():
     program.op(stall=15, unit=UNIT_INTEGER)
     program.label("bare_store_op")
     program.op(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(1, 0, None))
+    program.exit()
+
+    # The same stream as an endless loop, which only a core reset ends.
+    program.at(line_base(0xF00))
+    program.label("queue_loop", entry=True)
+    for index in range(40):
+        if index % 5 == 3:
+            program.op(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(0, 0, 0))
+        else:
+            program.op(stall=1, unit=rng.choice((0, 1, 2)), sources=(rng.getrandbits(1), None, None))
+    program.jump(line_base(0xF00))
+
+    # A warp parked on SB0 for good, to fill local warps.
+    program.at(line_base(0xF08))
+    program.label("parked", entry=True)
+    program.op(stall=2, unit=UNIT_LOAD_STORE, wr_barrier=0)
+    program.op(stall=1, wait_mask=1 << 0, unit=UNIT_INTEGER)
     program.exit()
     return program
 

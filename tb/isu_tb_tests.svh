@@ -677,22 +677,40 @@
     // Select order. One-warp blocks park on SB0 in start order, their releases go out
     // while issue is disabled, and issue enable then makes all of them eligible in one
     // cycle. A parked filler block moves the one-warp blocks to the middle or the high
-    // local warps, and in the last round the oldest of them exit and their warps start
-    // again, so that start order and local warp number disagree.
-    for (int round = 0; round < 4; round++) begin
+    // local warps, and in round 3 the oldest of them exit and their warps start again, so
+    // that start order and local warp number disagree. Round 4 parks every local warp. While
+    // a partition still holds a released warp that has not issued, that warp is eligible in
+    // every cycle, so the port must not stay idle.
+    for (int round = 0; round < 5; round++) begin
       int parked [$];
       int rank [int];
       int last_rank [4];
       int started_in_row [4];
       int current [4];
+      int waiting [4];
       longint last_cycle [4];
       int filler;
       int singles;
-      filler = round == 0 ? 0 : round == 1 ? warp_capacity - 31 : warp_capacity - 15;
-      singles = round == 0 ? 16 : 15;
+      filler = round == 0 || round == 4 ? 0 : round == 1 ? warp_capacity - 31 : warp_capacity - 15;
+      singles = round == 0 ? 16 : round == 4 ? 0 : 15;
       if (filler > 0) begin
         launch(22, filler, 120);
         wait_started(started_warps() + filler, 1000);
+      end
+      // Sixteen block slots hold no more than sixteen one-warp blocks, so round 4 starts blocks
+      // of one warp per partition, one after the other.
+      if (round == 4) begin
+        int first_block;
+        first_block = block_tag.size();
+        for (int index = 0; index < warps_per_partition; index++) begin
+          launch(22, 4, 60 + index);
+          wait_started(started_warps() + 4, 500);
+        end
+        for (int record = 0; record < record_slot.size(); record++)
+          if (record_block[record] >= first_block) begin
+            rank[record_slot[record]] = record_block[record] - first_block;
+            parked.push_back(record_slot[record]);
+          end
       end
       for (int index = 0; index < singles; index++) begin
         start = now;
@@ -734,14 +752,21 @@
         last_rank[part] = 1 << 30;
         started_in_row[part] = 0;
         current[part] = -1;
+        waiting[part] = 0;
         last_cycle[part] = NEVER;
       end
+      foreach (parked[index])
+        waiting[parked[index] % 4]++;
       foreach (port_log[index]) begin
         int part;
         int slot;
         part = port_log[index].slot % 4;
         slot = port_log[index].slot;
+        if (last_cycle[part] != NEVER && port_log[index].cycle > last_cycle[part] + 1 && waiting[part] > 0)
+          fail($sformatf("select order, round %0d: partition %0d issued nothing in cycles %0d to %0d, while %0d released warps had not issued",
+                         round, part, last_cycle[part] + 1, port_log[index].cycle - 1, waiting[part]));
         if (port_log[index].address == (label(23) & 64'hFFFF_FFFF)) begin
+          waiting[part]--;
           if (rank[slot] > last_rank[part])
             fail($sformatf("select order: warp %0d (started %0d) took its first operation after warp %0d in partition %0d, although it is younger",
                            slot, rank[slot], current[part], part));
@@ -827,9 +852,30 @@
   endtask
 
   // 5 READ SLOTS
+  // Straight after bring_up the L0 caches are empty, and the reuse programs touch at most two
+  // lines of any set, so no line is replaced and each partition requests each line once.
+  task automatic cache_reuse();
+    int requests [longint];
+    launch(3, 4, 1);
+    launch(2, 40, 2);
+    for (int index = 0; index < 8; index++)
+      launch(3, 1, 3 + index);
+    launch(2, warp_capacity, 11);
+    wait_done(6000);
+    wait_quiet(50, 1000);
+    foreach (request_log[index])
+      requests[request_log[index]] = requests.exists(request_log[index]) ? requests[request_log[index]] + 1 : 1;
+    foreach (requests[line])
+      if (requests[line] > 4)
+        fail($sformatf("cache reuse: line %h requested %0d times by four partitions, with no line of its set replaced",
+                       line, requests[line]));
+    $display("read_slots: %0d lines, %0d requests in the cache reuse phase", requests.size(), request_log.size());
+  endtask
+
   task automatic test_read_slots();
-    watchdog_limit = 8000;
+    watchdog_limit = 12000;
     bring_up();
+    cache_reuse();
     launch(0, 1, 1);
     wait_done(1500);
     launch(1, 12, 2);
@@ -897,10 +943,97 @@
                      overtaken));
   endtask
 
+  // The same stores in every local warp but the lowest, which has no stream below it. Endless
+  // stream warps hold the local warps below the store role, a first store block of one warp
+  // per partition takes the role, and warps parked for good hold the local warps above it.
+  // Twenty one-warp store launches then wait for the role's slots, so an early free in any
+  // partition shows at once. The stores are younger than the stream and issue at once. A core
+  // reset ends each role.
+  task automatic store_roles();
+    int stores;
+    longint limit;
+    bit done;
+    memory_auto = 1'b0;
+    core_reset(6);
+    wait_cycles(10);
+    for (int role = 1; role < warps_per_partition; role++) begin
+      launch(15, 4 * role, 60);
+      wait_started(4 * role, 1000);
+      launch(13, 4, 61);
+      wait_started(4 * role + 4, 1000);
+      // Warps parked on SB0, which is never released, fill the local warps above the role.
+      if (role < warps_per_partition - 1) begin
+        launch(16, 4 * (warps_per_partition - 1 - role), 70);
+        wait_started(4 * warps_per_partition, 1000);
+      end
+      port_log.delete();
+      port_log_on = 1'b1;
+      for (int index = 0; index < 20; index++)
+        launch(13, 1, 62 + index % 5);
+      limit = now + 3000;
+      done = 1'b0;
+      while (!done) begin
+        done = launch_queue.size() == 0;
+        stores = 0;
+        foreach (block_tag[index])
+          if (block_tag[index] >= 61 && block_tag[index] <= 66) begin
+            stores++;
+            if (block_exited[index] < block_warps[index])
+              done = 1'b0;
+          end
+        if (stores < 21)
+          done = 1'b0;
+        if (now > limit) begin
+          fail($sformatf("store role %0d: store blocks not finished within 3000 cycles", role));
+          break;
+        end
+        @(posedge clk);
+      end
+      wait_cycles(60);
+      port_log_on = 1'b0;
+      // Stores that stay queued past their exit. Fewer than eight would mean that the stream
+      // no longer holds the queue, so the case fails rather than pass unseen.
+      begin
+        longint exit_cycle [int];
+        int total;
+        int late;
+        int longest;
+        total = 0;
+        late = 0;
+        longest = 0;
+        foreach (port_log[index]) begin
+          if (port_log[index].address == ((label(14) + 1) & 64'hFFFF_FFFF))
+            exit_cycle[port_log[index].slot] = port_log[index].cycle;
+          if (port_log[index].address == (label(14) & 64'hFFFF_FFFF) && exit_cycle.exists(port_log[index].slot)) begin
+            total++;
+            if (port_log[index].cycle - exit_cycle[port_log[index].slot] >= 10)
+              late++;
+            if (int'(port_log[index].cycle - exit_cycle[port_log[index].slot]) > longest)
+              longest = int'(port_log[index].cycle - exit_cycle[port_log[index].slot]);
+            exit_cycle.delete(port_log[index].slot);
+          end
+        end
+        $display("exit_reuse: store role %0d, %0d of %0d stores reached the port 10 cycles or more after their exit, at most %0d",
+                 role, late, total, longest);
+        if (late < 8)
+          fail($sformatf("store role %0d: only %0d of %0d stores stayed queued 10 cycles past their exit", role, late,
+                         total));
+      end
+      for (int record = 0; record < record_slot.size(); record++)
+        if (block_tag[record_block[record]] >= 61 && block_tag[record_block[record]] <= 66
+            && record_slot[record] / 4 != role)
+          note($sformatf("store role %0d: a store took local warp %0d of partition %0d", role, record_slot[record] / 4,
+                         record_slot[record] % 4));
+      core_reset(6);
+      wait_cycles(10);
+    end
+    memory_auto = 1'b1;
+  endtask
+
   task automatic test_exit_reuse();
     longint start;
     longint first_follower;
-    watchdog_limit = 20000;
+    watchdog_limit = 24000;
     memory_var_min = 60;
     memory_var_max = 140;
     bring_up();
@@ -956,6 +1089,7 @@
     bare_store_exits();
     wait_quiet(100, 2000);
     check_counters("exit_reuse");
+    store_roles();
     finish_checks();
   endtask
 
