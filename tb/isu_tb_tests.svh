@@ -678,10 +678,11 @@
     // while issue is disabled, and issue enable then makes all of them eligible in one
     // cycle. A parked filler block moves the one-warp blocks to the middle or the high
     // local warps, and in round 3 the oldest of them exit and their warps start again, so
-    // that start order and local warp number disagree. Round 4 parks every local warp. While
+    // that start order and local warp number disagree. Rounds 4 and 5 park every local warp,
+    // in round 5 with local warps 0 to 5 younger than the others. While
     // a partition still holds a released warp that has not issued, that warp is eligible in
     // every cycle, so the port must not stay idle.
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 6; round++) begin
       int parked [$];
       int rank [int];
       int last_rank [4];
@@ -691,15 +692,16 @@
       longint last_cycle [4];
       int filler;
       int singles;
-      filler = round == 0 || round == 4 ? 0 : round == 1 ? warp_capacity - 31 : warp_capacity - 15;
-      singles = round == 0 ? 16 : round == 4 ? 0 : 15;
+      filler = round == 0 || round >= 4 ? 0 : round == 1 ? warp_capacity - 31 : warp_capacity - 15;
+      singles = round == 0 ? 16 : round >= 4 ? 0 : 15;
       if (filler > 0) begin
         launch(22, filler, 120);
         wait_started(started_warps() + filler, 1000);
       end
-      // Sixteen block slots hold no more than sixteen one-warp blocks, so round 4 starts blocks
-      // of one warp per partition, one after the other.
-      if (round == 4) begin
+      // Sixteen block slots hold no more than sixteen one-warp blocks, so rounds 4 and 5 start
+      // blocks of one warp per partition, one after the other. In round 5 the six oldest blocks
+      // then exit and six new ones take local warps 0 to 5.
+      if (round >= 4) begin
         int first_block;
         first_block = block_tag.size();
         for (int index = 0; index < warps_per_partition; index++) begin
@@ -709,6 +711,32 @@
         for (int record = 0; record < record_slot.size(); record++)
           if (record_block[record] >= first_block) begin
             rank[record_slot[record]] = record_block[record] - first_block;
+            parked.push_back(record_slot[record]);
+          end
+      end
+      if (round == 5) begin
+        int first_block;
+        int kept [$];
+        foreach (parked[index])
+          if (rank[parked[index]] < 6)
+            release_at(now + 2 + index / 2, parked[index], 0, 1);
+        wait_cycles(40);
+        wait_idle(40, 1000);
+        foreach (parked[index])
+          if (rank[parked[index]] < 6)
+            rank.delete(parked[index]);
+          else
+            kept.push_back(parked[index]);
+        parked = kept;
+        wait_cycles(20);
+        first_block = block_tag.size();
+        for (int index = 0; index < 6; index++) begin
+          launch(22, 4, 80 + index);
+          wait_started(started_warps() + 4, 500);
+        end
+        for (int record = 0; record < record_slot.size(); record++)
+          if (record_block[record] >= first_block) begin
+            rank[record_slot[record]] = warps_per_partition + record_block[record] - first_block;
             parked.push_back(record_slot[record]);
           end
       end
