@@ -204,3 +204,137 @@ Not run
 Coverage, gate-level simulation and the other sign-off checks were not run
 here. The local trace builds and the local builds of the faulty copies did not
 enable Verilator's assertions. The second bench was not changed.
+
+Partition survivors: store roles, select without idle cycles, cached lines
+--------------------------------------------------------------------------
+
+``signoff run signoff/isu_subcore.toml --only mutants -j 3`` on the RTL and
+bench of this round first gave 27 of 30 and 15 of 20, with survivors 2, 14 and
+31 (all) and 91, 92, 101, 105 and 110 (control). Mutant 91 (``beats[0]`` of
+``isu_miss_unit.sv`` losing its reset) was proved equivalent in an earlier run,
+which drew 111 (a read-window term of ``isu_allocate.sv``) in its place. This
+time the proof did not finish within its minute, so 91 is a survivor and 111
+is not drawn.
+
+Mutant 31 is not the kept valid bit that the list above names. It sets bit 22
+of the enable mask that is used when no install starts, so ``line_valid`` of
+set 22 in the current victim way is cleared in every such cycle. A line of set
+22 is lost soon after its install and is requested again.
+
+We added three cases, each checking a rule that the contract fixes:
+
+* exit_reuse, store roles. For every local warp from 1 to 11 in turn, endless
+  stream warps hold the local warps below it. This is the fixed-latency stream
+  with a load reading three sources of bank 0, looped. A first store block of
+  one warp per partition takes the role's local warp, and warps parked on SB0
+  for good hold the local warps above it. Twenty one-warp launches of the
+  store with no barrier then wait for the role's slots, so a slot freed while
+  its store is still queued shows in any partition. The existing restart check
+  fails the run. A core reset ends each role. The run prints how many stores
+  reached the port 10 cycles or more after their exit (12 to 24 of 20 to 24 per
+  role, at most 26 cycles) and fails below 8.
+* counters, select order rounds 4 and 5. Twelve blocks of one warp per
+  partition park every local warp on SB0, in start order, and issue enable
+  releases them together. In round 5 the six oldest blocks exit first and six
+  new blocks take local warps 0 to 5, which are then younger than local warps 6
+  to 11. While a partition still holds a released warp that has not issued,
+  that warp is eligible, so the port may not stay idle for a cycle. Round 5 was
+  added after the first sign-off runs below, for top mutant 15 (an age term of
+  partition 1 stuck at 1), which only the second bench caught.
+* read_slots, cache reuse. Straight after bring_up, 4 + 40 + 8 + 48 warps run
+  two programs whose lines, with their next-line prefetches, take at most two
+  lines of any L0 set. Lines 0xA36 and 0xA56 fall in set 22. No line is
+  replaced, so each of the four partitions may request a line once, and the
+  run fails on a fifth request of one line.
+
+Each case was first seen to fail on a hand-made faulty copy of the RTL, in a
+local Verilator build with the sign-off's options but ``-O0``, and passes on
+the RTL as committed. One build held all copies, each switched on by a plusarg.
+The copies are not committed. The sign-off's mutants failed with the same first
+messages in the same cycles.
+
+=================================================== ============ ==================================================
+Faulty copy                                         Run          Result
+=================================================== ============ ==================================================
+Queue entry 2 left out of the slot-free test for    exit_reuse   14 failures, the first "warp 17 restarted while 1
+local warp 4 (as 105)                                            queued operations of its previous warp (first
+                                                                 00000000000073c2) never reached the port", in
+                                                                 store role 4
+Age-matrix bit of local warps 1 and 8 inverted      counters     4 failures, "select order, round 4: partition 0
+after its update (as 14)                                         issued nothing in cycles 3212 to 3212, while 8
+                                                                 released warps had not issued", and the same in
+                                                                 partitions 1 to 3
+The same                                            exit_reuse   1 failure, "only 37 of 40 warps issued within
+                                                                 1000 cycles", in store role 10
+``younger[6][5]`` read as 1 by select in partition  counters     25 failures, the first "select order: 180
+1 alone (as top 15)                                              operations after issue enable, expected 240" in
+                                                                 round 5, where partition 1 stops
+Set 22 of the victim way cleared in every cycle     read_slots   2 failures, line 0xA36 requested 31 times and
+without an install start (as 31)                                 line 0xA56 16 times
+Read-window stage 1 of local warp 1 counted when    all twelve   passes
+empty (as 111 of the earlier draw)
+=================================================== ============ ==================================================
+
+We first tried an exact compare of line requests and issue order against the
+model, in a read_slots phase with an L1 that takes every request and sends the
+four beats back to back six cycles later. It failed on the RTL as committed.
+Counted from the first launch taken, the RTL's first line request came in
+cycle 13 and the model's in cycle 8, and the first operations of partitions 0
+and 1 reached the ports together in cycle 36, where the model has cycles 26
+and 29. The contract fixes neither the delay from a launch to the first fetch
+nor the delay from a fill to the first select, so the model is not
+cycle-accurate at the ports of ``isu_top`` on these paths, and the compare was
+not kept. The cases above check only rules that the contract states.
+
+``signoff run signoff/isu_subcore.toml --only mutants -j 3`` and ``signoff run
+signoff/isu_top.toml --only lock,design,bench,coverage,mutants -j 3``:
+
+========================================= ============ ============ ============== ==============
+Run                                       All, main    All, both    Control, main  Control, both
+                                          bench alone  benches      bench alone    benches
+========================================= ============ ============ ============== ==============
+Partition, before                         27 of 30     27 of 30     15 of 20       15 of 20
+Partition, three cases (91 undecided)     29 of 30     29 of 30     16 of 20       16 of 20
+Partition, with round 5 (91 proved, 111   29 of 30     29 of 30     16 of 20       16 of 20
+drawn)
+Top, before (above)                       29 of 30     30 of 30     19 of 20       19 of 20
+Top, three cases                          29 of 30     30 of 30     19 of 20       19 of 20
+Top, with round 5                         30 of 30     30 of 30     19 of 20       19 of 20
+========================================= ============ ============ ============== ==============
+
+The second bench catches no partition mutant that the main bench misses. At
+the top, lock, design, bench and coverage pass (lines 99.8%, branches 99.8%),
+and ``bench_issue_per_kcycle`` stays at 950. The twelve runs of the main bench
+take 4.8 s and 5.7 s of simulation in the sign-off's build in the two top runs,
+against 3.8 s before. With round 5 the main bench catches top mutant 15 in
+counters, with the faulty copy's message and cycle. The only top survivor is
+101, ``state[0] != FREE`` stuck at 1 in ``next_line_held`` of partition 3,
+which no input reaches for the reason given for ``next_line_held`` above. The
+first attempt of the last top run stopped without a verdict during the
+mutants check, and the run was repeated in full.
+
+Survivors left:
+
+* ``isu_var_queue.sv`` line 177, partition 2. Unchanged, see above.
+* ``isu_miss_unit.sv`` line 196, ``beats[0]`` losing its reset (partition 91).
+  A buffer's beat count is read only while the buffer is pending, full or being
+  copied, and allocate clears it as the buffer becomes pending, so no input
+  reaches the reset value. An earlier run proved it equivalent.
+* ``isu_miss_unit.sv`` line 139 (partition 92) and ``isu_warp_status.sv`` line
+  162 (partition 101). Unchanged, see above.
+* ``isu_miss_unit.sv`` line 261, ``miss_addr`` loaded in every cycle
+  (partition 110). The contract gives ``miss_addr`` as the line address of the
+  one-cycle miss request (Plainview-ISU interface, Partition ports) and fixes
+  no value without ``miss_valid``, and the spine's miss arbiter writes its
+  queue only with ``miss_valid``. No port of ``isu_top`` shows it, so it stays
+  listed and the design is unchanged.
+* ``isu_allocate.sv`` line 286 (partition 111), drawn only when 91 is proved.
+  The faulty copy passed every run. An empty read-window stage carries the
+  warp that the control stage or the queue's next candidate held a few cycles
+  before, which is 0 while nothing is selected, so the term adds busy cycles to
+  local warp 1 only around its own operations and can delay its free by a few
+  cycles. The contract does not fix that cycle at the ports.
+
+Gate-level simulation was not run, nor at the partition any check but mutants.
+The local builds used ``-O0`` and did not enable Verilator's assertions. The
+second bench was not changed.
