@@ -1,44 +1,21 @@
 """Reference model of Plainview-ISU, written from the interface contract and the plan.
 
-Where the contract leaves a latency open, the model makes the choices below. A
-check that compares port cycles with the model should rely only on the rules
-that the contract fixes.
-
-Model choices
+Where the contract leaves a latency open, the model takes the register stages of
+the RTL, so that a port-level compare can hold it to the RTL cycle for cycle. The
+stages are listed under Partition behaviour in the interface contract.
 
 =============================  ==================================================
-Partition inputs               Registered at the pin. A value at the pin in cycle
-                               q acts at the end of cycle q + 1 (start, block
-                               release, fill beat, release event, enables).
-Fetch pipeline                 Fetch select, tag and way read in f. Compare and
-                               instruction register in f + 1. Buffer write at the
-                               end of f + 2, so select can take it in f + 3.
-Line copy                      A complete line buffer is copied in the 8 cycles
-                               after its last beat is written. Fetch select
-                               idles in those cycles, since the ways are busy.
-Miss request                   ``miss_valid`` in f + 2 for a demand miss found in
-                               f + 1. Its prefetch follows one cycle later.
-Miss arbiter                   A miss at the partition pin in cycle m can be at
-                               ``fetch_req_*`` from cycle m + 2.
-Fill path                      A beat at the west port in cycle c is at the
-                               partition pin in c + 2.
-Launch                         A launch transferred in c is examined in c + 1.
-                               Start commands leave one round per cycle, the
-                               first at the partition pins in c + 2.
-                               ``launch_ready`` is high while the launch register
-                               is empty, and it empties with the last start.
-Barrier release                The spine releases a slot in the cycle after it
-                               has seen the last arrival or exit. The release is
-                               at the partition pins one cycle later.
-Slot free                      ``done_valid`` at the pin one cycle after the exit
-                               conditions hold, lowest local warp first.
-Issue and prefetch enable      A CONTROL write at an ``axi_clk`` edge reaches the
-                               partition pins two cycles after that edge.
-AXI4-Lite slave                Readies are registers in the ``axi_clk`` domain. A
-                               write needs both address and data held and no
-                               response pending. Reads give the core registers
-                               as they stand in the cycle that ends with the
-                               accepting edge.
+Spine                          Every west input and output and every partition
+                               port is a register. Launch acceptance, start
+                               commands, the miss arbiter with its skid
+                               register, the fill router and the block slots
+                               are kept register for register.
+Fetch                          Fetch select, way read, tag compare and buffer
+                               write take one cycle each (FetchFront). The line
+                               buffers, the next-line probe and the copy into
+                               the ways follow the same registers.
+Issue                          Select, control, allocate and transport as the
+                               contract gives them.
 =============================  ==================================================
 """
 
@@ -330,16 +307,310 @@ class WarpState:
         self.ready_cycle = 0            # stall count done
         self.yield_cycle = None         # the one cycle a yield blocks
         self.counters = [0] * COUNTERS
-        self.fetch_wait = None          # ("beat", buffer, beat) or ("free",)
         self.outstanding = 0            # operations from select to the end of the read window
 
 
-class LineBuffer:
-    def __init__(self):
-        self.busy = False
-        self.line = 0
-        self.beats = 0
-        self.slots = [0] * 8
+# FETCH FRONT END
+class FetchFront:
+    """Fetch select, the L0 ways and the two line buffers, kept register for register.
+
+    A fetch is selected in cycle f, reads the ways in f + 1, is compared in f + 2 and is
+    written to the instruction buffer at the end of f + 3."""
+
+    FREE, PENDING, FULL, COPY = range(4)
+
+    def __init__(self, warps):
+        self.warps = warps
+        self.reset()
+
+    def reset(self):
+        warps = self.warps
+        # fetch select
+        self.pc = getattr(self, "pc", [0] * warps)
+        self.active = [0] * warps
+        self.waiting = [0] * warps
+        self.wait_free = [0] * warps
+        self.wait_buffer = [0] * warps
+        self.wait_beat = [0] * warps
+        self.order = [0] * warps
+        self.order_count = 0
+
+        # pipeline
+        self.stage1 = None              # (warp, base, offset)
+        self.stage2 = None              # (warp, pc)
+        self.write_valid = 0
+        self.write_warp = 0
+        self.write_pc = getattr(self, "write_pc", 0)
+        self.write_instr = getattr(self, "write_instr", 0)
+
+        # L0 ways; their contents and tags survive a reset, the valid and LRU bits do not
+        if not hasattr(self, "data"):
+            self.data = [[0] * 256 for _ in range(2)]
+            self.tag = [[0] * 32 for _ in range(2)]
+            self.data_out = [0, 0]
+            self.tag_out = [0, 0]
+        self.line_valid = [[0] * 32 for _ in range(2)]
+        self.replace_way = [0] * 32
+        self.tag_read_done = [0, 0]
+        self.data_read_done = [0, 0]
+        self.l0_probe_check = 0
+
+        # line buffers
+        self.state = [self.FREE, self.FREE]
+        self.line = getattr(self, "line", [0, 0])
+        self.beats = [0, 0]
+        self.slots = getattr(self, "slots", [[0] * 8, [0] * 8])
+        self.sent = [0, 0]
+        self.first_buffer = 0
+        self.probe_armed = 0
+        self.probe_read = 0
+        self.probe_check = 0
+        self.probe_line = getattr(self, "probe_line", 0)
+        self.copy_active = 0
+        self.copy_buffer = 0
+        self.copy_way = 0
+        self.copy_slot = 0
+        self.miss_valid = 0
+        self.miss_addr = 0
+        self.miss_prefetch = 0
+
+    def busy(self, warp):
+        """fetch_busy: waiting on a line buffer or a fetch in the pipeline."""
+        return bool(self.waiting[warp]
+                    or (self.stage1 is not None and self.stage1[0] == warp)
+                    or (self.stage2 is not None and self.stage2[0] == warp)
+                    or (self.write_valid and self.write_warp == warp))
+
+    def step(self, start, fill, prefetch_enable, counts, last_issue, exit_warp, live):
+        """One cycle. start is (warp, pc) or None, fill the beat or None, counts the buffer
+        entries of each warp, last_issue and exit_warp the warp in control or None. Returns
+        the buffer write (warp, address, instruction) of this cycle or None."""
+        warps = self.warps
+        start_warp = start[0] if start is not None else None
+
+        # buffer write
+        buf_write = (self.write_valid and start is None
+                     and not (exit_warp is not None and exit_warp == self.write_warp))
+        write_kind = kind(self.write_instr)
+        jump_valid = buf_write and write_kind == KIND_JUMP
+        write_next_pc = (jump_target(self.write_pc, self.write_instr) if write_kind == KIND_JUMP
+                         else (self.write_pc + 1) & PC_MASK)
+
+        # line buffers
+        pending = [state == self.PENDING for state in self.state]
+        awaiting = [pending[b] and self.sent[b] for b in (0, 1)]
+        full = [state == self.FULL for state in self.state]
+        buffer_free = [state == self.FREE for state in self.state]
+        beat_ready = [[self.state[b] in (self.FULL, self.COPY) or (pending[b] and self.beats[b] > k)
+                       for k in range(4)] for b in (0, 1)]
+
+        # tag compare of stage 2
+        stage2_live = (self.stage2 is not None
+                       and not self._drop_early(self.stage2[0], start_warp, exit_warp, jump_valid))
+        lookup_pc = self.stage2[1] if self.stage2 is not None else 0
+        lookup_line = line_address(lookup_pc)
+        compare_line = self.probe_line if self.l0_probe_check else lookup_line
+        way_match = [bool(self.line_valid[way][compare_line & 31]) and self.tag_out[way] == compare_line >> 5
+                     for way in (0, 1)]
+        way_hit = [bool(self.tag_read_done[way]) and way_match[way] for way in (0, 1)]
+        tags_known = all(self.tag_read_done)
+        hit_instr = self.data_out[1] if way_hit[1] else self.data_out[0]
+        probe_cached = self.l0_probe_check and any(way_match)
+        buffer_holds = [self.state[b] != self.FREE and self.line[b] == lookup_line for b in (0, 1)]
+        buffer_hit = [buffer_holds[b] and beat_ready[b][line_slot(lookup_pc) // 2] for b in (0, 1)]
+        data_ok = list(self.data_read_done)
+        cache_hit = any(way_hit[way] and data_ok[way] for way in (0, 1))
+        fetch_hit = cache_hit or any(buffer_hit)
+        line_missing = tags_known and not any(way_hit) and not any(buffer_holds)
+        redirect = stage2_live and not fetch_hit
+        demand_miss = redirect and line_missing
+        free_buffer = 0 if buffer_free[0] else 1
+        redirect_wait = redirect and (any(buffer_holds) or (line_missing and any(buffer_free)))
+        redirect_wait_free = demand_miss and not any(buffer_free)
+        redirect_buffer = int(buffer_holds[1]) if any(buffer_holds) else free_buffer
+
+        # fill, miss and prefetch
+        fill_buffer = self.first_buffer if all(awaiting) else int(awaiting[1])
+        fill_accept = fill is not None and any(awaiting)
+        fill_last = fill_accept and self.beats[fill_buffer] == 3
+        demand_take = demand_miss and any(buffer_free)
+        probe_busy = self.probe_armed or self.probe_read or self.probe_check
+        next_line_held = any(self.state[b] != self.FREE and self.line[b] == self.probe_line for b in (0, 1))
+        prefetch_take = (self.probe_check and prefetch_enable and not probe_cached and not next_line_held
+                         and any(buffer_free) and not demand_take)
+        allocate = demand_take or prefetch_take
+        allocate_buffer = free_buffer
+        allocate_line = lookup_line if demand_take else self.probe_line
+        other_pending = pending[1 - allocate_buffer] and not (fill_last and fill_buffer == 1 - allocate_buffer)
+
+        # copy into the ways
+        copy_select = 0 if full[0] else 1
+        install_start = not self.copy_active and any(full)
+        victim_set = self.line[copy_select] & 31
+        victim_way = (0 if not self.line_valid[0][victim_set] else
+                      1 if not self.line_valid[1][victim_set] else self.replace_way[victim_set])
+        install_set = self.line[self.copy_buffer] & 31
+        install_last = self.copy_slot == 7
+
+        # fetch select
+        stage_warps = [self.stage1[0] if self.stage1 else None, self.stage2[0] if self.stage2 else None,
+                       self.write_warp if self.write_valid else None]
+        candidates = []
+        in_flight = [0] * warps
+        for warp in range(warps):
+            in_flight[warp] = sum(1 for stage in stage_warps if stage == warp)
+            wake = (any(buffer_free) if self.wait_free[warp]
+                    else beat_ready[self.wait_buffer[warp]][self.wait_beat[warp]])
+            if (self.active[warp] and (not self.waiting[warp] or wake) and counts[warp] + in_flight[warp] < 4
+                    and not self.probe_armed and warp != start_warp and warp != exit_warp
+                    and not (jump_valid and self.write_warp == warp)):
+                candidates.append(warp)
+        if last_issue is not None and last_issue in candidates:
+            chosen = last_issue
+        else:
+            chosen = max(candidates, key=lambda warp: self.order[warp]) if candidates else None
+
+        def drop_any(warp):
+            return (self._drop_early(warp, start_warp, exit_warp, jump_valid)
+                    or (redirect and self.stage2[0] == warp))
+
+        drop_stage1 = self.stage1 is not None and drop_any(self.stage1[0])
+        drop_chosen = chosen is not None and drop_any(chosen)
+
+        # NEXT STATE
+        written = None
+        if buf_write and live[self.write_warp]:
+            written = (self.write_warp, self.write_pc, self.write_instr)
+
+        # L0 rams and their flags
+        read_valid = self.stage1 is not None
+        read_row = ((self.stage1[1] + self.stage1[2]) & 0xFF) if read_valid else 0
+        data_write = [self.copy_active and self.copy_way == way for way in (0, 1)]
+        tag_write = [data_write[way] and install_last for way in (0, 1)]
+        install_instr = self.slots[self.copy_buffer][self.copy_slot]
+        for way in (0, 1):
+            if data_write[way]:
+                row = install_set * 8 + self.copy_slot
+                self.data_out[way] = self.data[way][row]
+                self.data[way][row] = install_instr
+            elif read_valid:
+                self.data_out[way] = self.data[way][read_row]
+            if tag_write[way] or self.probe_read or read_valid:
+                index = install_set if tag_write[way] else (self.probe_line & 31 if self.probe_read
+                                                            else read_row >> 3)
+                self.tag_out[way] = self.tag[way][index]
+                if tag_write[way]:
+                    self.tag[way][index] = self.line[self.copy_buffer] >> 5
+        self.tag_read_done = [int(read_valid and not tag_write[way]) for way in (0, 1)]
+        self.data_read_done = [int(read_valid and not data_write[way]) for way in (0, 1)]
+        self.l0_probe_check = self.probe_read
+        lookup_set = lookup_line & 31
+        for way in (0, 1):
+            if stage2_live and way_hit[way] and data_ok[way]:
+                self.replace_way[lookup_set] = 1 - way
+        if install_start:
+            self.line_valid[victim_way][victim_set] = 0
+        if self.copy_active and install_last:
+            self.line_valid[self.copy_way][install_set] = 1
+            self.replace_way[install_set] = 1 - self.copy_way
+
+        # line buffers
+        miss = (int(allocate), allocate_line, int(not demand_take))
+        if demand_take and not probe_busy:
+            probe_line = lookup_line
+        elif self.probe_armed:
+            probe_line = (self.probe_line + 1) & ((1 << 48) - 1)
+        else:
+            probe_line = self.probe_line
+        self.probe_check = self.probe_read
+        self.probe_read = self.probe_armed
+        self.probe_armed = int(bool(demand_take and prefetch_enable and all(buffer_free) and not probe_busy))
+        self.probe_line = probe_line
+        shift = [(fill_accept and fill_buffer == b) or (self.copy_active and self.copy_buffer == b
+                                                         and self.copy_slot & 1) for b in (0, 1)]
+        if fill_accept:
+            beat = self.beats[fill_buffer]
+            self.slots[fill_buffer][2 * beat] = fill & INSTRUCTION_MASK
+            self.slots[fill_buffer][2 * beat + 1] = (fill >> 128) & INSTRUCTION_MASK
+        copy_next = (self.copy_active, self.copy_buffer, self.copy_way, self.copy_slot)
+        if install_start:
+            copy_next = (1, copy_select, victim_way, 0)
+        elif self.copy_active:
+            copy_next = (int(not install_last), self.copy_buffer, self.copy_way, (self.copy_slot + 1) & 7)
+        self.sent = [int(value) for value in pending]
+        for b in (0, 1):
+            if shift[b]:
+                self.beats[b] = (self.beats[b] + 1) & 3
+            if fill_last and fill_buffer == b:
+                self.state[b] = self.FULL
+            if install_start and copy_select == b:
+                self.state[b] = self.COPY
+            if self.copy_active and install_last and self.copy_buffer == b:
+                self.state[b] = self.FREE
+            if allocate and allocate_buffer == b:
+                self.state[b] = self.PENDING
+                self.beats[b] = 0
+                self.line[b] = allocate_line
+                self.slots[b] = [0] * 8
+        if allocate:
+            self.first_buffer = (1 - allocate_buffer) if other_pending else allocate_buffer
+        self.copy_active, self.copy_buffer, self.copy_way, self.copy_slot = copy_next
+        self.miss_valid = miss[0]
+        if allocate:
+            self.miss_addr, self.miss_prefetch = miss[1], miss[2]
+
+        # pipeline
+        write_warp = self.write_warp
+        stage2_warp = self.stage2[0] if self.stage2 is not None else None
+        if fetch_hit and stage2_live:
+            self.write_instr = (self._buffer_instr(buffer_hit, lookup_pc) if any(buffer_hit)
+                                else hit_instr)
+        self.write_valid = int(bool(stage2_live and fetch_hit))
+        self.write_warp = self.stage2[0] if self.stage2 is not None else self.write_warp
+        self.write_pc = lookup_pc
+        stage2 = None
+        if self.stage1 is not None and not drop_stage1:
+            stage2 = (self.stage1[0], (self.stage1[1] + self.stage1[2]) & PC_MASK)
+        stage1 = None
+        if chosen is not None and not drop_chosen:
+            stage1 = (chosen, self.pc[chosen], in_flight[chosen])
+        self.stage2 = stage2
+        self.stage1 = stage1
+
+        # fetch select state
+        for warp in range(warps):
+            wake = (any(buffer_free) if self.wait_free[warp]
+                    else beat_ready[self.wait_buffer[warp]][self.wait_beat[warp]])
+            if warp == start_warp:
+                self.pc[warp] = start[1] & PC_MASK
+            elif buf_write and write_warp == warp:
+                self.pc[warp] = write_next_pc
+            if warp == start_warp:
+                self.active[warp] = 1
+            elif warp == exit_warp:
+                self.active[warp] = 0
+            if warp == start_warp or warp == exit_warp:
+                self.waiting[warp] = 0
+            elif redirect and stage2_warp == warp and (redirect_wait or redirect_wait_free):
+                self.waiting[warp] = 1
+                self.wait_free[warp] = int(bool(redirect_wait_free))
+                self.wait_buffer[warp] = redirect_buffer
+                self.wait_beat[warp] = line_slot(lookup_pc) // 2
+            elif wake:
+                self.waiting[warp] = 0
+        if start_warp is not None and start_warp < warps:
+            self.order_count += 1
+            self.order[start_warp] = self.order_count
+        return written, miss
+
+    def _drop_early(self, warp, start_warp, exit_warp, jump_valid):
+        return ((start_warp is not None and (start_warp == warp or (self.write_valid and self.write_warp == warp)))
+                or (exit_warp is not None and exit_warp == warp)
+                or (jump_valid and self.write_warp == warp))
+
+    def _buffer_instr(self, buffer_hit, address):
+        holder = 0 if buffer_hit[0] else 1
+        return self.slots[holder][line_slot(address)]
 
 
 class Partition:
@@ -370,19 +641,10 @@ class Partition:
         self.claims = set()
 
         # FETCH
-        self.fetch_stage1 = None        # (warp, address)
-        self.fetch_stage2 = None        # (warp, address, instruction)
-        self.tags = [[0, 0] for _ in range(32)]
-        self.valid = [[False, False] for _ in range(32)]
-        self.lru = [0] * 32             # way to replace next
-        self.ways = [[[0] * 8 for _ in range(32)] for _ in range(2)]
-        self.buffers = [LineBuffer(), LineBuffer()]
-        self.fill_order = []            # buffers in request order, awaiting beats
-        self.copy_order = []            # complete buffers, oldest first
-        self.copy_buffer = None
-        self.copy_way = 0
-        self.copy_row = 0
-        self.requests = []              # (line, prefetch) not yet sent
+        if hasattr(self, "front"):
+            self.front.reset()
+        else:
+            self.front = FetchFront(self.warps)
 
         # OUTPUT REGISTERS
         self.out = {"miss_valid": 0, "miss_addr": 0, "miss_prefetch": 0, "done_valid": 0,
@@ -410,10 +672,10 @@ class Partition:
         self.busy_history[t] = pins.get("exec_busy", 0) & 0xFF
         self.busy_history.pop(t - 8, None)
 
+        counts = [len(state.entries) for state in self.warp]
+        control_stage = self.control_stage
         leaving = self._queue_head_leaving(t)
         chosen = self._select(t, registered, leaving)
-        copying = self._copy_active()
-        fetch_choice = None if copying else self._fetch_select()
         done_warp = self._done_candidate()
 
         self._update_counters(t, registered)
@@ -423,13 +685,22 @@ class Partition:
                     "stat_issue": 0, "error_counter": self._counter_error}
         if chosen is not None:
             self._issue(t, chosen, next_out)
-        self._fetch(t, registered, fetch_choice)
-        self._fill(registered)
-        self._copy_step(copying)
-
-        if self.requests:
-            line, prefetch = self.requests.pop(0)
-            next_out.update(miss_valid=1, miss_addr=line, miss_prefetch=int(prefetch))
+        front = self.front
+        next_out.update(miss_valid=front.miss_valid, miss_addr=front.miss_addr,
+                        miss_prefetch=front.miss_prefetch)
+        start = ((registered.get("start_warp", 0), registered.get("start_pc", 0))
+                 if registered.get("start_valid", 0) else None)
+        fill = registered.get("fill_data", 0) if registered.get("fill_valid", 0) else None
+        in_control = control_stage.warp if control_stage is not None else None
+        exit_warp = in_control if control_stage is not None and control_stage.control.kind == KIND_EXIT else None
+        written, _ = front.step(start, fill, registered.get("prefetch_enable", 0), counts, in_control,
+                                exit_warp, [state.started for state in self.warp])
+        if written is not None:
+            number, address, instruction = written
+            state = self.warp[number]
+            if state.started and not state.exited:
+                state.entries.append((address, instruction))
+                assert len(state.entries) <= BUFFER_ENTRIES, "instruction buffer overflow"
         if done_warp is not None:
             next_out.update(done_valid=1, done_warp=done_warp)
             self.warp[done_warp] = WarpState()
@@ -627,11 +898,7 @@ class Partition:
         for number, state in enumerate(self.warp):
             if not (state.started and state.exited):
                 continue
-            if any(state.counters) or state.outstanding or state.fetch_wait is not None:
-                continue
-            in_fetch = [stage for stage in (self.fetch_stage1, self.fetch_stage2)
-                        if stage is not None and stage[0] == number]
-            if in_fetch:
+            if any(state.counters) or state.outstanding or self.front.busy(number):
                 continue
             return number
         return None
@@ -649,166 +916,23 @@ class Partition:
         self.warp[number] = state
         self.start_log.append((self.cycle, number, state.pc))
 
-    # FETCH
-    def _fetch_select(self):
-        def can_fetch(number):
-            state = self.warp[number]
-            if not state.started or state.exited or state.fetch_wait is not None:
-                return False
-            in_flight = sum(1 for stage in (self.fetch_stage1, self.fetch_stage2)
-                            if stage is not None and stage[0] == number)
-            return len(state.entries) + in_flight < BUFFER_ENTRIES
-
-        if self.last_selected is not None and can_fetch(self.last_selected):
-            return self.last_selected
-        best = None
-        for number in range(self.warps):
-            if can_fetch(number) and (best is None or
-                                      self.warp[number].order > self.warp[best].order):
-                best = number
-        return best
-
-    def _lookup(self, address):
-        """Instruction at address from the ways or a line buffer, with the buffer that holds it."""
-        line = line_address(address)
-        row = line & 31
-        tag = line >> 5
-        for way in (0, 1):
-            if self.valid[row][way] and self.tags[row][way] == tag:
-                self.lru[row] = 1 - way
-                return self.ways[way][row][line_slot(address)], None
-        for index, buffer in enumerate(self.buffers):
-            if buffer.busy and buffer.line == line:
-                if buffer.beats > line_slot(address) // 2:
-                    return buffer.slots[line_slot(address)], index
-                return None, index
-        return None, None
-
-    def _cached(self, line):
-        row = line & 31
-        return any(self.valid[row][way] and self.tags[row][way] == line >> 5 for way in (0, 1))
-
-    def _fetch(self, t, registered, choice):
-        flushed = set()
-
-        # buffer write
-        stage = self.fetch_stage2
-        self.fetch_stage2 = None
-        if stage is not None:
-            number, address, instruction = stage
-            state = self.warp[number]
-            if state.started and not state.exited:
-                state.entries.append((address, instruction))
-                assert len(state.entries) <= BUFFER_ENTRIES, "instruction buffer overflow"
-                if kind(instruction) == KIND_JUMP:
-                    state.pc = jump_target(address, instruction)
-                    flushed.add(number)
-
-        # tag compare and miss
-        stage = self.fetch_stage1
-        self.fetch_stage1 = None
-        if stage is not None and stage[0] not in flushed:
-            number, address = stage
-            state = self.warp[number]
-            if state.started and not state.exited:
-                instruction, holder = self._lookup(address)
-                if instruction is not None:
-                    self.fetch_stage2 = (number, address, instruction)
-                else:
-                    flushed.add(number)
-                    state.pc = address
-                    if holder is not None:
-                        state.fetch_wait = ("beat", holder, line_slot(address) // 2)
-                    else:
-                        state.fetch_wait = self._miss(line_address(address),
-                                                      line_slot(address) // 2,
-                                                      registered.get("prefetch_enable", 0))
-
-        # fetch select
-        if choice is not None and choice not in flushed:
-            state = self.warp[choice]
-            self.fetch_stage1 = (choice, state.pc)
-            state.pc = (state.pc + 1) & PC_MASK
-
-    def _miss(self, line, beat, prefetch_enable):
-        free = [index for index, buffer in enumerate(self.buffers) if not buffer.busy]
-        if not free:
-            return ("free",)
-        demand = free[0]
-        self._claim_buffer(demand, line, False)
-        following = (line + 1) & ((1 << 48) - 1)
-        if (prefetch_enable and len(free) == 2 and not self._cached(following)
-                and not any(buffer.busy and buffer.line == following for buffer in self.buffers)):
-            self._claim_buffer(free[1], following, True)
-        return ("beat", demand, beat)
-
-    def _claim_buffer(self, index, line, prefetch):
-        buffer = self.buffers[index]
-        buffer.busy = True
-        buffer.line = line
-        buffer.beats = 0
-        buffer.slots = [0] * 8
-        self.fill_order.append(index)
-        self.requests.append((line, prefetch))
-
-    # FILL AND COPY
-    def _fill(self, registered):
-        if not registered.get("fill_valid", 0) or not self.fill_order:
-            return
-        index = self.fill_order[0]
-        buffer = self.buffers[index]
-        data = registered.get("fill_data", 0)
-        buffer.slots[2 * buffer.beats] = data & INSTRUCTION_MASK
-        buffer.slots[2 * buffer.beats + 1] = (data >> 128) & INSTRUCTION_MASK
-        buffer.beats += 1
-        for state in self.warp:
-            wait = state.fetch_wait
-            if wait is not None and wait[0] == "beat" and wait[1] == index \
-                    and wait[2] < buffer.beats:
-                state.fetch_wait = None
-        if buffer.beats == 4:
-            self.fill_order.pop(0)
-            self.copy_order.append(index)
-
-    def _copy_active(self):
-        return self.copy_buffer is not None or bool(self.copy_order)
-
-    def _copy_step(self, active):
-        if not active:
-            return
-        if self.copy_buffer is None:
-            self.copy_buffer = self.copy_order.pop(0)
-            row = self.buffers[self.copy_buffer].line & 31
-            invalid = [way for way in (0, 1) if not self.valid[row][way]]
-            self.copy_way = invalid[0] if invalid else self.lru[row]
-            self.valid[row][self.copy_way] = False
-            self.copy_row = 0
-        buffer = self.buffers[self.copy_buffer]
-        row = buffer.line & 31
-        self.ways[self.copy_way][row][self.copy_row] = buffer.slots[self.copy_row]
-        self.copy_row += 1
-        if self.copy_row == 8:
-            self.tags[row][self.copy_way] = buffer.line >> 5
-            self.valid[row][self.copy_way] = True
-            self.lru[row] = 1 - self.copy_way
-            buffer.busy = False
-            self.copy_buffer = None
-            for state in self.warp:
-                if state.fetch_wait == ("free",):
-                    state.fetch_wait = None
-
 
 # SPINE
 class BlockSlot:
     def __init__(self):
         self.live = False
         self.tag = 0
-        self.live_warps = 0
-        self.arrivals = 0
+        self.warps = 0                  # live warps
+        self.waiting = 0                # warps still to arrive at the barrier
+        self.done_count = 0             # dones of the last cycle, registered
+        self.arrive_count = 0           # arrivals of the last cycle, registered
 
 
 class IsuModel:
-    """isu_top, stepped once per clk cycle with a dict of its input ports."""
+    """isu_top, stepped once per clk cycle with a dict of its input ports.
+
+    The spine is kept register for register, with every west port and every partition
+    port registered as the contract and the integration notes give them."""
 
     ID_VALUE = 0x15A0 << 16
 
@@ -817,238 +941,394 @@ class IsuModel:
         self.warps = warps
         self.cycle = 0
         self.partitions = [Partition(warps, index) for index in range(PARTITIONS)]
-        self.divider = 0
+        self.aresetn_sync = [0, 0]
+        self.divider = 1
+        self.phase = 1
+        self.hold = 1
+        self.subcore_rst_n = [0] * PARTITIONS
         self._reset_axi()
         self._reset_core()
 
     def _reset_core(self):
-        self.fill_west = (0, 0)
-        self.fill_mid = [0] * PARTITIONS
-        self.fill_mid_data = 0
-        self.fill_order = []
-        self.fill_beat = 0
-        self.release_west = 0
-        self.release_east = [0] * PARTITIONS
-        self.miss_queues = [[] for _ in range(PARTITIONS)]
-        self.arbiter_next = 0
-        self.fetch_request = None       # (partition, line)
-        self.launch_register = None     # (start_pc, warps, tag)
-        self.launch_rounds = None       # start commands still to send
+        # west port registers
+        self.launch_valid_west = 0
+        self.launch_data_west = getattr(self, "launch_data_west", 0)
+        self.taken_q = 0
         self.launch_ready = 0
-        self.start = [None] * PARTITIONS
-        self.start_pc = 0
-        self.bar_release = None
-        self.issue_enable = [0] * PARTITIONS
-        self.prefetch_enable = 0
-        self.blocks = [BlockSlot() for _ in range(BLOCK_SLOTS)]
-        self.warp_block = {}            # multiprocessor warp -> block slot
+        self.fill_valid_west = 0
+        self.fill_data_west = getattr(self, "fill_data_west", 0)
+        self.event_west = 0
+
+        # fill router
+        self.fill_beat = 0
+        self.part_fill_valid = [0] * PARTITIONS
+        self.part_fill_data = getattr(self, "part_fill_data", 0)
+
+        # miss arbiter
+        self.miss_queues = [[] for _ in range(PARTITIONS)]
+        self.arbiter_priority = 0
+        self.head = None                # (partition, line) at fetch_req_*
+        self.skid = None
+        self.fill_order = []
+
+        # warp launch
+        self.starting = 0
+        self.remaining = 0
+        self.start_pointer = 0
+        self.started_q = 0
+        self.free_count = PARTITIONS * self.warps
+        self.candidate = [0] * PARTITIONS
+        self.candidate_valid = [0] * PARTITIONS
+        self.start_valid = [0] * PARTITIONS
+        self.start_warp = getattr(self, "start_warp", [0] * PARTITIONS)
+        self.start_slot = getattr(self, "start_slot", 0)
+        self.start_pc = getattr(self, "start_pc", 0)
+        self.warp_live = 0
+        self.warp_slot = getattr(self, "warp_slot", [0] * 64)
+        self.done_slot_valid = [0] * PARTITIONS
+        self.done_slot = getattr(self, "done_slot", [0] * PARTITIONS)
+
+        # block slots
+        self.blocks = getattr(self, "blocks", None) or [BlockSlot() for _ in range(BLOCK_SLOTS)]
+        for block in self.blocks:
+            block.live = False
+            block.done_count = 0
+            block.arrive_count = 0
+        self.release_pending = 0
+        self.release_pointer = 0
+        self.bar_release_valid = 0
+        self.bar_release_slot = getattr(self, "bar_release_slot", 0)
+
+        # partition ports, spine side
+        self.port_in = [{"release_event": 0, "start_valid": 0, "bar_release_valid": 0,
+                         "start_warp": 0, "start_slot": 0, "bar_release_slot": 0,
+                         "issue_enable": 0, "prefetch_enable": 0}
+                        for _ in range(PARTITIONS)] if not hasattr(self, "port_in") else self.port_in
+        for port in self.port_in:
+            port.update(release_event=port["release_event"] & ~((1 << 9) | (1 << 19)),
+                        start_valid=0, bar_release_valid=0)
+        self.port_out = [{"miss_valid": 0, "miss_addr": 0, "miss_prefetch": 0, "done_valid": 0,
+                          "done_warp": 0, "arrive_valid": 0, "arrive_slot": 0, "stat_issue": 0,
+                          "error_counter": 0} for _ in range(PARTITIONS)] \
+            if not hasattr(self, "port_out") else self.port_out
+        for port in self.port_out:
+            port.update(miss_valid=0, done_valid=0, arrive_valid=0, stat_issue=0, error_counter=0)
+
+        # status registers
         self.error = 0
         self.issue_count = [0] * PARTITIONS
         self.miss_count = [0] * PARTITIONS
         self.prefetch_count = [0] * PARTITIONS
-        self.pending_clear = 0
-        self.clear_request = 0
 
     def _reset_axi(self):
-        self.control = 0x1F
-        self.aw_address = None
-        self.w_data = None
-        self.bvalid = 0
-        self.rvalid = 0
-        self.rdata = 0
+        self.issue_enable = 0xF
+        self.prefetch_enable = 1
+        self.error_clear = 0
+        self.address_held = 0
+        self.data_held = 0
+        self.write_address = getattr(self, "write_address", 0)
+        self.write_data = getattr(self, "write_data", 0)
+        self.write_strobe = getattr(self, "write_strobe", 0)
         self.awready = 0
         self.wready = 0
+        self.bvalid = 0
+        self.read_held = 0
         self.arready = 0
+        self.rvalid = 0
+        self.rdata = 0
+        self.read_address = getattr(self, "read_address", 0)
+
+    @property
+    def launch_register(self):
+        """The launch in hand, from its transfer to its last start, or None."""
+        busy = self.taken_q or self.starting or self.started_q
+        return (self.launch_data_west,) if busy else None
+
+    @property
+    def control(self):
+        return self.issue_enable | (self.prefetch_enable << 4)
 
     # PORTS
     def step(self, inputs):
-        c = self.cycle
         rst_n = inputs.get("rst_n", 1)
         aresetn = inputs.get("s_axi_aresetn", 1)
-        divider_reset = not rst_n and not aresetn
-        phase = 1 if divider_reset else self.divider
+        aresetn_sync = self.aresetn_sync[1]
+        axi_reset_n = aresetn and not self.hold
+        axi_edge = self.divider
 
         outputs = {
-            "fetch_req_valid": int(self.fetch_request is not None and bool(rst_n)),
-            "fetch_req_addr": 0 if self.fetch_request is None else self.fetch_request[1],
-            "launch_ready": int(self.launch_ready and bool(rst_n)),
-            "axi_phase": phase,
-            "s_axi_awready": self.awready & aresetn,
-            "s_axi_wready": self.wready & aresetn,
+            "fetch_req_valid": int(self.head is not None),
+            "fetch_req_addr": 0 if self.head is None else self.head[1],
+            "launch_ready": self.launch_ready,
+            "axi_phase": self.phase,
+            "s_axi_awready": self.awready,
+            "s_axi_wready": self.wready,
             "s_axi_bvalid": self.bvalid,
             "s_axi_bresp": 0,
-            "s_axi_arready": self.arready & aresetn,
+            "s_axi_arready": self.arready,
             "s_axi_rvalid": self.rvalid,
             "s_axi_rdata": self.rdata,
             "s_axi_rresp": 0,
             "scan_out": 0,
         }
 
-        # partitions
+        # partitions, on the values at their pins in this cycle
         reported = []
         for index, partition in enumerate(self.partitions):
-            start = self.start[index]
-            pins = {
-                "rst_n": rst_n,
-                "fill_valid": self.fill_mid[index],
-                "fill_data": self.fill_mid_data,
-                "release_event": self.release_east[index],
-                "start_valid": int(start is not None),
-                "start_warp": 0 if start is None else start[0],
-                "start_slot": 0 if start is None else start[1],
-                "start_pc": self.start_pc,
-                "bar_release_valid": int(self.bar_release is not None),
-                "bar_release_slot": self.bar_release or 0,
-                "issue_enable": self.issue_enable[index],
-                "prefetch_enable": self.prefetch_enable,
-                "exec_busy": inputs.get(f"exec_busy{index}", 0),
-            }
+            port = self.port_in[index]
+            pins = dict(port)
+            pins.update(rst_n=self.subcore_rst_n[index], fill_valid=self.part_fill_valid[index],
+                        fill_data=self.part_fill_data, start_pc=self.start_pc,
+                        exec_busy=inputs.get(f"exec_busy{index}", 0))
             reported.append(partition.step(pins))
             outputs[f"issue_op{index}"] = reported[index]["issue_op"]
 
-        # The AXI side reads the clk-domain registers as they stand in this cycle, and a
-        # CONTROL write or an ERROR clear reaches the core only in the next cycle.
-        control = self.control
-        if phase:
-            self._axi_edge(inputs, aresetn, rst_n)
-        if rst_n:
-            self._spine(inputs, reported, outputs, control)
-        else:
-            self._reset_core()
-        self.pending_clear = self.clear_request
-        self.clear_request = 0
-        self.divider = 0 if divider_reset else 1 - self.divider
+        # the AXI4-Lite side reads the core registers as they stand in this cycle
+        core_read = self.read_register(self.read_address << 2)
+        self._spine(inputs, reported, rst_n, axi_edge)
+        if axi_edge:
+            self._axi_edge(inputs, axi_reset_n, core_read)
+
+        # AXI4-Lite clock
+        divider_reset = not rst_n and not aresetn_sync
+        if not aresetn_sync:
+            self.hold = 1
+        elif not self.divider:
+            self.hold = 0
+        self.phase = 1 if divider_reset else int(not self.divider)
+        self.divider = 1 if divider_reset else int(not self.divider)
+        self.aresetn_sync = [aresetn, self.aresetn_sync[0]]
+        self.subcore_rst_n = [rst_n] * PARTITIONS
         self.cycle += 1
         return outputs
 
-    def _spine(self, inputs, reported, outputs, control):
-        # fetch request and miss arbiter
-        if self.fetch_request is not None and inputs.get("fetch_req_ready", 0):
-            self.fill_order.append(self.fetch_request[0])
-            self.fetch_request = None
-        if self.fetch_request is None:
+    def _spine(self, inputs, reported, rst_n, axi_edge):
+        capacity = PARTITIONS * self.warps
+        ports = self.port_out
+
+        # miss arbiter
+        take = self.head is not None and inputs.get("fetch_req_ready", 0)
+        grant = None
+        if self.skid is None:
             for offset in range(PARTITIONS):
-                index = (self.arbiter_next + offset) % PARTITIONS
+                index = (self.arbiter_priority + offset) % PARTITIONS
                 if self.miss_queues[index]:
-                    self.fetch_request = (index, self.miss_queues[index].pop(0))
-                    self.arbiter_next = (index + 1) % PARTITIONS
+                    grant = (index, self.miss_queues[index][0])
                     break
-        for index, pins in enumerate(reported):
-            if pins["miss_valid"]:
-                self.miss_queues[index].append(pins["miss_addr"])
-                assert len(self.miss_queues[index]) <= 2, "partition exceeded two misses"
-                if pins["miss_prefetch"]:
+
+        # fill router
+        deliver = self.fill_valid_west and bool(self.fill_order)
+        orphan = self.fill_valid_west and not self.fill_order
+        part_fill_valid = [0] * PARTITIONS
+        if deliver:
+            part_fill_valid[self.fill_order[0]] = 1
+
+        # warp launch
+        descriptor = unpack_launch(self.launch_data_west)
+        oversize = descriptor[1] - 1 >= capacity
+        live_slots = sum(1 << n for n, block in enumerate(self.blocks) if block.live)
+        fits = descriptor[1] - 1 < self.free_count and live_slots != 0xFFFF
+        accept = self.taken_q and not oversize
+        launch_oversize = self.taken_q and oversize
+        alloc_slot = next((n for n in range(BLOCK_SLOTS) if not (live_slots >> n) & 1), 0)
+        taken = inputs.get("launch_valid", 0) and self.launch_ready
+
+        free_masks = []
+        for index in range(PARTITIONS):
+            free_masks.append([local < self.warps and not (self.warp_live >> (local * 4 + index)) & 1
+                               for local in range(16)])
+        launch_grant = [0] * PARTITIONS
+        earlier = 0
+        for position in range(PARTITIONS):
+            index = (self.start_pointer + position) % PARTITIONS
+            launch_grant[index] = int(self.starting and self.candidate_valid[index] and earlier < self.remaining)
+            earlier += self.candidate_valid[index]
+        started = sum(launch_grant)
+        launch_ready = int(self.launch_valid_west and (fits or oversize) and not self.starting
+                           and self.started_q == 0 and not self.taken_q and not taken)
+
+        done_hit = [int(ports[index]["done_valid"] and
+                        (self.warp_live >> (ports[index]["done_warp"] * 4 + index)) & 1)
+                    for index in range(PARTITIONS)]
+
+        # block slots
+        barrier_done = []
+        for block in self.blocks:
+            warps_after = block.warps - block.done_count
+            waiting_after = block.waiting - block.done_count - block.arrive_count
+            barrier_done.append(block.live and waiting_after == 0 and warps_after != 0)
+        release_any = self.release_pending != 0
+        release_slot = self.release_pointer
+        if release_any:
+            release_slot = next(n % 16 for n in range(self.release_pointer, self.release_pointer + 16)
+                                if (self.release_pending >> (n % 16)) & 1)
+
+        # status registers
+        error_set = int(orphan) | (int(launch_oversize) << 1)
+        for index in range(PARTITIONS):
+            error_set |= ports[index]["error_counter"] << (2 + index)
+
+        prior = {"start_valid": self.start_valid, "start_warp": self.start_warp,
+                 "start_slot": self.start_slot, "bar_release_valid": self.bar_release_valid,
+                 "bar_release_slot": self.bar_release_slot}
+        if not rst_n:
+            self._reset_core()
+            for index in range(PARTITIONS):
+                self.port_in[index].update(issue_enable=(self.issue_enable >> index) & 1,
+                                           prefetch_enable=self.prefetch_enable)
+            return
+
+        # NEXT STATE
+        # status registers
+        if not axi_edge:
+            self.error = (self.error & ~self.error_clear) | error_set
+        else:
+            self.error |= error_set
+        for index in range(PARTITIONS):
+            if ports[index]["stat_issue"]:
+                self.issue_count[index] = (self.issue_count[index] + 1) & 0xFFFFFFFF
+            if ports[index]["miss_valid"]:
+                if ports[index]["miss_prefetch"]:
                     self.prefetch_count[index] = (self.prefetch_count[index] + 1) & 0xFFFFFFFF
                 else:
                     self.miss_count[index] = (self.miss_count[index] + 1) & 0xFFFFFFFF
 
-        # fill distribution
-        raised = 0
-        valid, data = self.fill_west
-        self.fill_mid = [0] * PARTITIONS
-        if valid:
-            if self.fill_order:
-                self.fill_mid[self.fill_order[0]] = 1
-                self.fill_mid_data = data
-                self.fill_beat += 1
-                if self.fill_beat == 4:
-                    self.fill_order.pop(0)
-                    self.fill_beat = 0
+        # block slots
+        slot_next = []
+        for number, block in enumerate(self.blocks):
+            if accept and alloc_slot == number:
+                slot_next.append((True, descriptor[2], descriptor[1], descriptor[1]))
+            elif block.live:
+                live = block.warps != block.done_count
+                waiting = (block.warps - block.done_count if barrier_done[number]
+                           else block.waiting - block.done_count - block.arrive_count)
+                slot_next.append((live, block.tag, block.warps - block.done_count, waiting))
             else:
-                raised |= 1
-        self.fill_west = (inputs.get("fill_valid", 0), inputs.get("fill_data", 0))
+                slot_next.append((False, block.tag, block.warps, block.waiting))
+        for number, block in enumerate(self.blocks):
+            block.live, block.tag, block.warps, block.waiting = slot_next[number]
+            block.done_count = sum(1 for index in range(PARTITIONS)
+                                   if self.done_slot_valid[index] and self.done_slot[index] == number)
+            block.arrive_count = sum(1 for index in range(PARTITIONS)
+                                     if ports[index]["arrive_valid"] and ports[index]["arrive_slot"] == number)
+        pick = (1 << release_slot) if release_any else 0
+        self.release_pending = (self.release_pending & ~pick) | sum(1 << n for n, done in enumerate(barrier_done) if done)
+        if release_any:
+            self.release_pointer = (release_slot + 1) % 16
+        bar_release_valid = int(release_any)
+        bar_release_slot = release_slot
+
+        # warp launch
+        done_count = sum(self.done_slot_valid)
+        self.free_count = self.free_count + done_count - self.started_q
+        done_slot = [self.warp_slot[ports[index]["done_warp"] * 4 + index] for index in range(PARTITIONS)]
+        for index in range(PARTITIONS):
+            number = self.candidate[index] * 4 + index
+            if launch_grant[index] and number < capacity:
+                self.warp_slot[number] = self.start_slot
+        live_set = 0
+        live_clear = 0
+        for index in range(PARTITIONS):
+            if launch_grant[index]:
+                live_set |= 1 << (self.candidate[index] * 4 + index)
+            if done_hit[index]:
+                live_clear |= 1 << (ports[index]["done_warp"] * 4 + index)
+        start_warp = list(self.candidate)
+        for index in range(PARTITIONS):
+            mask = free_masks[index]
+            if launch_grant[index]:
+                mask = [free and local != self.candidate[index] for local, free in enumerate(mask)]
+            self.candidate_valid[index] = int(any(mask))
+            self.candidate[index] = next((local for local, free in enumerate(mask) if free), 0)
+        self.warp_live = ((self.warp_live & ~live_clear) | live_set) & ((1 << capacity) - 1)
+        if accept:
+            self.start_slot = alloc_slot
+            self.start_pc = descriptor[0]
+        if accept:
+            self.starting = 1
+            self.remaining = descriptor[1]
+        elif self.starting:
+            self.starting = int(self.remaining != started)
+            self.remaining -= started
+            self.start_pointer = (self.start_pointer + started) % PARTITIONS
+        start_valid = launch_grant
+        self.started_q = started
+        self.done_slot_valid = done_hit
+        self.done_slot = done_slot
+
+        # miss arbiter
+        if grant is not None:
+            self.miss_queues[grant[0]].pop(0)
+            self.arbiter_priority = (grant[0] + 1) % PARTITIONS
+        if take:
+            self.fill_order.append(self.head[0])
+        if self.head is None or take:
+            self.head = self.skid if self.skid is not None else grant
+            self.skid = None
+        elif grant is not None:
+            self.skid = grant
+        for index in range(PARTITIONS):
+            if ports[index]["miss_valid"]:
+                self.miss_queues[index].append(ports[index]["miss_addr"])
+                assert len(self.miss_queues[index]) <= 2, "partition exceeded two misses"
+
+        # fill router
+        if deliver:
+            self.fill_beat += 1
+            if self.fill_beat == 4:
+                self.fill_beat = 0
+                self.fill_order.pop(0)
+        self.part_fill_valid = part_fill_valid
+        self.part_fill_data = self.fill_data_west
+        self.fill_valid_west = inputs.get("fill_valid", 0)
+        self.fill_data_west = inputs.get("fill_data", 0)
 
         # release router
-        self.release_east = [0] * PARTITIONS
+        routed = [0] * PARTITIONS
         for half in range(2):
-            event = (self.release_west >> (12 * half)) & 0xFFF
-            if (event >> 11) & 1:
-                warp = (event >> 5) & 0x3F
-                routed = (1 << 9) | ((warp >> 2) << 5) | (event & 0x1F)
-                self.release_east[warp & 3] |= routed << (10 * half)
-        self.release_west = inputs.get("release_event", 0)
+            event = (self.event_west >> (12 * half)) & 0xFFF
+            for index in range(PARTITIONS):
+                valid = (event >> 11) & 1 and ((event >> 5) & 3) == index
+                field = (int(valid) << 9) | (((event >> 7) & 0xF) << 5) | (event & 0x1F)
+                routed[index] |= field << (10 * half)
+        self.event_west = inputs.get("release_event", 0)
 
-        # warp exits and barrier arrivals
-        releasing = None
-        for number, block in enumerate(self.blocks):
-            if block.live and block.arrivals and block.arrivals == block.live_warps:
-                releasing = number
-                block.arrivals = 0
-                break
-        self.bar_release = releasing
-        for index, pins in enumerate(reported):
-            if pins["arrive_valid"]:
-                self.blocks[pins["arrive_slot"]].arrivals += 1
-            if pins["done_valid"]:
-                warp = pins["done_warp"] * PARTITIONS + index
-                block = self.blocks[self.warp_block.pop(warp)]
-                block.live_warps -= 1
-                if block.live_warps == 0:
-                    block.live = False
-                    block.arrivals = 0
+        # west launch registers
+        self.taken_q = int(bool(taken))
+        self.launch_valid_west = inputs.get("launch_valid", 0)
+        self.launch_data_west = inputs.get("launch_data", 0)
+        self.launch_ready = launch_ready
 
-        # launch
-        self.start = [None] * PARTITIONS
-        if self.launch_register is not None and self.launch_rounds is None:
-            start_pc, count, tag = self.launch_register
-            if count > PARTITIONS * self.warps:
-                raised |= 2
-                self.launch_register = None
-            else:
-                free_slots = [n for n, block in enumerate(self.blocks) if not block.live]
-                free_warps = [w for w in range(PARTITIONS * self.warps)
-                              if w not in self.warp_block]
-                if free_slots and len(free_warps) >= count:
-                    slot = free_slots[0]
-                    block = self.blocks[slot]
-                    block.live = True
-                    block.tag = tag
-                    block.live_warps = count
-                    block.arrivals = 0
-                    per_partition = [[] for _ in range(PARTITIONS)]
-                    for warp in free_warps[:count]:
-                        self.warp_block[warp] = slot
-                        per_partition[warp % PARTITIONS].append(warp // PARTITIONS)
-                    rounds = max(len(column) for column in per_partition)
-                    self.launch_rounds = [
-                        [(column[k], slot) if k < len(column) else None
-                         for column in per_partition] for k in range(rounds)]
-                    self.start_pc = start_pc
-        if self.launch_rounds is not None:
-            self.start = self.launch_rounds.pop(0)
-            if not self.launch_rounds:
-                self.launch_rounds = None
-                self.launch_register = None
-        if outputs["launch_ready"] and inputs.get("launch_valid", 0):
-            self.launch_register = unpack_launch(inputs.get("launch_data", 0))
-        self.launch_ready = int(self.launch_register is None)
-
-        # control, errors and counters
-        self.issue_enable = [(control >> index) & 1 for index in range(PARTITIONS)]
-        self.prefetch_enable = (control >> 4) & 1
-        for index, pins in enumerate(reported):
-            if pins["error_counter"]:
-                raised |= 1 << (2 + index)
-            if pins["stat_issue"]:
-                self.issue_count[index] = (self.issue_count[index] + 1) & 0xFFFFFFFF
-        self.error = self.error & ~self.pending_clear | raised
+        # partition ports
+        for index in range(PARTITIONS):
+            self.port_in[index] = {
+                "release_event": routed[index], "start_valid": prior["start_valid"][index],
+                "start_warp": prior["start_warp"][index], "start_slot": prior["start_slot"],
+                "bar_release_valid": prior["bar_release_valid"],
+                "bar_release_slot": prior["bar_release_slot"],
+                "issue_enable": (self.issue_enable >> index) & 1, "prefetch_enable": self.prefetch_enable}
+            self.port_out[index] = {key: reported[index][key] for key in ports[index]}
+        self.start_valid = start_valid
+        self.start_warp = start_warp
+        self.bar_release_valid = bar_release_valid
+        self.bar_release_slot = bar_release_slot
 
     # AXI4-LITE
     def read_register(self, address, rst_n=1):
+        """A core register as the AXI4-Lite side reads it in this cycle."""
         address &= 0xFFC
         if address == 0x000:
             return self.ID_VALUE | (self.warps << 8) | 1
         if address == 0x004:
             return self.control
-        if not rst_n:
-            return 0
         if address == 0x008:
             return self.error
         if address == 0x00C:
             return sum(1 << n for n, block in enumerate(self.blocks) if block.live)
-        if address in (0x010, 0x014):
-            base = 0 if address == 0x010 else 32
-            return sum(1 << (w - base) for w in self.warp_block if base <= w < base + 32)
+        if address == 0x010:
+            return self.warp_live & 0xFFFFFFFF
+        if address == 0x014:
+            return self.warp_live >> 32
         if 0x040 <= address < 0x080:
             index = (address - 0x040) >> 4
             register = (address >> 2) & 3
@@ -1061,37 +1341,44 @@ class IsuModel:
             return 0
         if 0x080 <= address < 0x0C0:
             block = self.blocks[(address - 0x080) >> 2]
-            return (block.live << 31) | ((block.live_warps & 0x3F) << 8) | block.tag
+            if block.live:
+                return (1 << 31) | ((block.warps & 0x7F) << 8) | block.tag
         return 0
 
-    def _axi_edge(self, inputs, aresetn, rst_n):
-        if not aresetn:
+    def _axi_edge(self, inputs, axi_reset_n, core_read):
+        if not axi_reset_n:
             self._reset_axi()
             return
-        if self.bvalid and inputs.get("s_axi_bready", 0):
-            self.bvalid = 0
-        if self.rvalid and inputs.get("s_axi_rready", 0):
-            self.rvalid = 0
-        if self.awready and inputs.get("s_axi_awvalid", 0):
-            self.aw_address = inputs.get("s_axi_awaddr", 0) & 0xFFC
-        if self.wready and inputs.get("s_axi_wvalid", 0):
-            self.w_data = (inputs.get("s_axi_wdata", 0) & 0xFFFFFFFF,
-                           inputs.get("s_axi_wstrb", 0xF) & 0xF)
-        if self.aw_address is not None and self.w_data is not None and not self.bvalid:
-            self._write_register(self.aw_address, *self.w_data)
-            self.aw_address = None
-            self.w_data = None
-            self.bvalid = 1
-        if self.arready and inputs.get("s_axi_arvalid", 0):
-            self.rdata = self.read_register(inputs.get("s_axi_araddr", 0), rst_n)
-            self.rvalid = 1
-        self.awready = int(self.aw_address is None)
-        self.wready = int(self.w_data is None)
-        self.arready = int(not self.rvalid)
+        address_take = inputs.get("s_axi_awvalid", 0) and self.awready
+        data_take = inputs.get("s_axi_wvalid", 0) and self.wready
+        bready = inputs.get("s_axi_bready", 0)
+        rready = inputs.get("s_axi_rready", 0)
+        do_write = self.address_held and self.data_held and (not self.bvalid or bready)
+        read_take = inputs.get("s_axi_arvalid", 0) and self.arready
 
-    def _write_register(self, address, data, strobe):
-        mask = sum(0xFF << (8 * byte) for byte in range(4) if (strobe >> byte) & 1)
-        if address == 0x004:
-            self.control = (self.control & ~mask | data & mask) & 0x1F
-        elif address == 0x008:
-            self.clear_request = data & mask & 0x3F
+        if do_write and self.write_strobe and self.write_address == 0x004:
+            self.issue_enable = self.write_data & 0xF
+            self.prefetch_enable = (self.write_data >> 4) & 1
+        if do_write and self.write_strobe and self.write_address == 0x008:
+            self.error_clear = self.write_data & 0x3F
+        else:
+            self.error_clear = 0
+        if self.read_held:
+            self.rdata = self.control if self.read_address == 1 else core_read
+        rvalid = int(self.read_held or (self.rvalid and not rready))
+        self.arready = int(not read_take and not self.read_held and not (self.rvalid and not rready))
+        self.rvalid = rvalid
+        self.read_held = int(bool(read_take))
+        if read_take:
+            self.read_address = (inputs.get("s_axi_araddr", 0) >> 2) & 0x3FF
+
+        self.address_held = int(bool(address_take or (self.address_held and not do_write)))
+        self.data_held = int(bool(data_take or (self.data_held and not do_write)))
+        self.awready = int(not self.address_held)
+        self.wready = int(not self.data_held)
+        self.bvalid = int(bool(do_write or (self.bvalid and not bready)))
+        if address_take:
+            self.write_address = inputs.get("s_axi_awaddr", 0) & 0xFFC
+        if data_take:
+            self.write_data = inputs.get("s_axi_wdata", 0) & 0x3F
+            self.write_strobe = inputs.get("s_axi_wstrb", 0xF) & 1
