@@ -683,6 +683,11 @@ class Partition:
         next_out = {"miss_valid": 0, "miss_addr": 0, "miss_prefetch": 0, "done_valid": 0,
                     "done_warp": 0, "arrive_valid": 0, "arrive_slot": 0,
                     "stat_issue": 0, "error_counter": self._counter_error}
+        # The issue count and a barrier arrival are reported from the control stage.
+        if control_stage is not None:
+            next_out["stat_issue"] = 1
+            if control_stage.control.kind == KIND_BLOCK_BARRIER:
+                next_out.update(arrive_valid=1, arrive_slot=self.warp[control_stage.warp].block_slot)
         if chosen is not None:
             self._issue(t, chosen, next_out)
         front = self.front
@@ -813,8 +818,6 @@ class Partition:
             state.entries.clear()
         elif control.kind == KIND_BLOCK_BARRIER:
             state.barrier_wait = True
-            next_out.update(arrive_valid=1, arrive_slot=state.block_slot)
-        next_out["stat_issue"] = 1
         self.last_selected = number
         self.last_select_cycle = t
         self.control_stage = operation
@@ -832,7 +835,7 @@ class Partition:
                 self._send(operation, t + 2, slots, keys)
             else:
                 if not self.queue:
-                    operation.head_since = t
+                    operation.head_since = t + 1
                 self.queue.append(operation)
                 assert len(self.queue) <= QUEUE_ENTRIES, "variable-latency queue overflow"
         if leaving is not None:

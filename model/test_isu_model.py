@@ -266,8 +266,10 @@ class VariableLatencyTest(unittest.TestCase):
         bench.run_until_idle(300)
         selects = {entry[2]: entry[0] for entry in bench.model.partitions[0].select_log}
         ports = {op.instruction >> 64: cycle for cycle, op in bench.operations[0]}
-        self.assertEqual(ports[CODE + 3] - selects[CODE + 3], 13)
-        self.assertEqual(selects[CODE + 11] - selects[CODE + 10], 3)
+        # Selected in s, queued from s + 3, so its head wait reaches 8 in s + 11. Select then
+        # holds until the head leaves in s + 13, once control and allocate have drained.
+        self.assertEqual(ports[CODE + 3] - selects[CODE + 3], 15)
+        self.assertEqual(selects[CODE + 12] - selects[CODE + 11], 3)
 
 
 class ExecBusyTest(unittest.TestCase):
