@@ -102,7 +102,7 @@ module compare_tb;
   int launch_cycle [$];
   logic [63:0] launch_word [$];
   axi_op_t axi_ops [$];
-  logic [3:0] flags [$];         // rst_n, s_axi_aresetn, fetch_req_ready, beat allowed
+  logic [4:0] flags [$];         // stray beat, rst_n, s_axi_aresetn, fetch_req_ready, beat allowed
   logic [31:0] busy [$];         // exec_busy3 to exec_busy0
   logic [11:0] injected [$];
 
@@ -115,7 +115,7 @@ module compare_tb;
     int cycle;
     logic [63:0] value;
     logic [31:0] data;
-    logic [3:0] line_flags;
+    logic [4:0] line_flags;
     logic [31:0] line_busy;
     logic [11:0] event_bits;
 
@@ -184,6 +184,7 @@ module compare_tb;
   // Inputs are driven at the falling edge and outputs sampled a quarter period later, so both
   // hold the values that the rising edge ending the cycle takes.
   int now;
+  logic sending;
   logic last_launch_ready;
   string folder;
 
@@ -219,10 +220,10 @@ module compare_tb;
     last_launch_ready = 1'b0;
 
     for (now = 0; now < cycles; now++) begin
-      logic [3:0] current;
+      logic [4:0] current;
       int taken;
       @(negedge clk);
-      current = now < flags.size() ? flags[now] : 4'b1111;
+      current = now < flags.size() ? flags[now] : 5'b01111;
 
       // drive
       rst_n = current[3];
@@ -238,9 +239,16 @@ module compare_tb;
         releases.delete();
       end
       fill_valid = 1'b0;
+      sending = 1'b0;
       if (request_line.size() > 0 && request_due[0] <= now && current[0]) begin
         fill_valid = 1'b1;
+        sending = 1'b1;
         fill_data = beat_data(request_line[0], beat);
+      end
+      if (current[4] && request_line.size() == 0) begin
+        fill_valid = 1'b1;
+        fill_data = '0;
+        $display("T %0d stray 0", now);
       end
       if (now < injected.size() && injected[now] != 0)
         releases.push_back('{now, injected[now]});
@@ -280,7 +288,7 @@ module compare_tb;
           request_due.push_back(now + l1_latency);
         end
       end
-      if (fill_valid) begin
+      if (sending) begin
         $display("T %0d fill %h %0d", now, request_line[0], beat);
         beat++;
         if (beat == 4) begin

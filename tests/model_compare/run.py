@@ -90,16 +90,25 @@ def build_program():
 
 
 # STIMULUS
-def build_stimulus(seed=7):
+SCENARIOS = (
+    # name, seed, L1 latency, release latency, last cycle of the ideal L1 and idle lanes
+    ("steady", 7, 6, 9, 1500),
+    ("tight", 11, 1, 3, 0),
+)
+
+
+def build_stimulus(seed, l1_latency, release_latency, ideal_until):
     program = build_program()
     rng = random.Random(seed)
     labels = dict(program.labels)
-    cycles = 3600
-    stimulus = {"cycles": cycles, "l1_latency": 6, "release_latency": 9, "image": program.images[0]}
+    cycles = 4200
+    stimulus = {"cycles": cycles, "l1_latency": l1_latency, "release_latency": release_latency,
+                "image": program.images[0]}
 
     plan = [(20, "straight", 1), (20, "straight", 4), (300, "loads", 16), (300, "barrier", 8),
             (900, "conflict", 12), (1200, "queue", 8), (1500, "loads", 24), (1500, "barrier", 12),
-            (2100, "conflict", 20), (2100, "queue", 12), (2800, "loads", 16), (2800, "straight", 8)]
+            (2100, "conflict", 20), (2100, "queue", 12), (2800, "loads", 16), (2800, "straight", 8),
+            (3000, "straight", 64), (3000, "barrier", 16), (3400, "conflict", 12), (3400, "queue", 4)]
     stimulus["launches"] = [(cycle, isu_model.pack_launch(labels[name], count, tag))
                             for tag, (cycle, name, count) in enumerate(plan, start=1)]
 
@@ -107,16 +116,20 @@ def build_stimulus(seed=7):
                        (1000, 1, 0x004, 0x0F), (1400, 1, 0x004, 0x1F),
                        (1700, 0, 0x040, 0), (1700, 0, 0x044, 0), (1700, 0, 0x048, 0), (1700, 0, 0x054, 0),
                        (1700, 0, 0x008, 0), (1700, 0, 0x00C, 0), (1700, 0, 0x010, 0), (1700, 0, 0x080, 0),
-                       (1800, 1, 0x008, 0x3F), (1800, 0, 0x008, 0), (3300, 0, 0x070, 0), (3300, 0, 0x044, 0)]
+                       (1800, 1, 0x008, 0x3F), (1800, 0, 0x008, 0), (3050, 1, 0x004, 0x15),
+                       (3060, 0, 0x004, 0), (3060, 0, 0x0C4, 0), (3060, 0, 0x014, 0),
+                       (3110, 0, 0x004, 0), (3110, 0, 0x008, 0), (3300, 0, 0x070, 0), (3300, 0, 0x044, 0),
+                       (3900, 0, 0x040, 0), (3900, 0, 0x050, 0), (3900, 0, 0x060, 0), (3900, 0, 0x070, 0)]
 
-    # Ideal L1 and idle lanes up to cycle 1500, then a slow L1, busy lanes and a core reset.
+    # Ideal L1 and idle lanes up to ideal_until, then a slow L1 and busy lanes. A core reset and
+    # an AXI4-Lite reset come later. Flag bit 4 asks for a fill beat with no request in flight.
     flags = []
     busy = []
     injected = []
     for cycle in range(cycles):
         rst_n = int(cycle >= 8 and not 2600 <= cycle < 2606)
-        aresetn = int(cycle >= 8)
-        if cycle < 1500:
+        aresetn = int(cycle >= 8 and not 3100 <= cycle < 3110)
+        if cycle < ideal_until:
             ready, beat_ok, lanes = 1, 1, 0
         else:
             ready = int(rng.random() < 0.8)
@@ -125,7 +138,8 @@ def build_stimulus(seed=7):
             for part in range(4):
                 if rng.random() < 0.04:
                     lanes |= 1 << (8 * part + rng.randrange(8))
-        flags.append((rst_n << 3) | (aresetn << 2) | (ready << 1) | beat_ok)
+        stray = int(cycle in (1300, 2606, 3700))
+        flags.append((stray << 4) | (rst_n << 3) | (aresetn << 2) | (ready << 1) | beat_ok)
         busy.append(lanes)
         injected.append(0)
     injected[600] = isu_model.pack_release(63, 1)
@@ -157,6 +171,7 @@ def run_model(stimulus, model):
     beat = 0
     releases = []
     trace = []
+    owners = {}
     last_ready = None
     axi = {"aw": 0, "w": 0, "b": 0, "ar": 0, "r": 0, "awaddr": 0, "wdata": 0, "araddr": 0}
 
@@ -175,7 +190,11 @@ def run_model(stimulus, model):
         if requests and requests[0][1] <= now and flag & 1:
             fill_valid = 1
             inputs["fill_data"] = isu_model.fill_beats(image, requests[0][0])[beat]
-        inputs["fill_valid"] = fill_valid
+        stray = int(bool(flag & 0x10 and not requests))
+        inputs["fill_valid"] = fill_valid | stray
+        if stray:
+            inputs["fill_data"] = 0
+            trace.append(f"T {now} stray 0")
         if stimulus["injected"][now]:
             releases.append((now, stimulus["injected"][now]))
         event = 0
@@ -194,6 +213,7 @@ def run_model(stimulus, model):
         inputs.update(s_axi_awvalid=axi["aw"], s_axi_awaddr=axi["awaddr"], s_axi_wvalid=axi["w"],
                       s_axi_wdata=axi["wdata"], s_axi_arvalid=axi["ar"], s_axi_araddr=axi["araddr"])
 
+        owner = model.head[0] if model.head is not None else None
         outputs = model.step(inputs)
 
         if outputs["launch_ready"] != last_ready:
@@ -207,6 +227,7 @@ def run_model(stimulus, model):
             trace.append(f"T {now} fetch {outputs['fetch_req_addr']:012x} {ready}")
             if ready:
                 requests.append((outputs["fetch_req_addr"], now + stimulus["l1_latency"]))
+                owners[now] = owner
         if fill_valid:
             trace.append(f"T {now} fill {requests[0][0]:016x} {beat}")
             beat += 1
@@ -247,7 +268,7 @@ def run_model(stimulus, model):
                     axi.update(aw=1, w=1, b=1, awaddr=address, wdata=data)
                 else:
                     axi.update(ar=1, r=1, araddr=address)
-    return trace
+    return trace, owners
 
 
 # RTL SIDE
@@ -337,7 +358,7 @@ def show(event):
 
 
 def compare(rtl_trace, model_trace):
-    """Number of cycles whose events differ, and the first such cycle with its events."""
+    """Events of each side, the cycles whose events differ, and the first such cycle with its events."""
     rtl_events = parse(rtl_trace, "RTL")
     model_events = parse(model_trace, "model")
     by_cycle = {}
@@ -349,7 +370,62 @@ def compare(rtl_trace, model_trace):
     if differing:
         cycle = differing[0]
         first = (cycle, sorted(by_cycle[cycle][0]), sorted(by_cycle[cycle][1]))
-    return len(rtl_events), len(model_events), differing, first
+    return rtl_events, model_events, differing, first
+
+
+def first_by_kind(rtl_events, model_events):
+    """First cycle at which each kind of event differs."""
+    kinds = {}
+    for side, events in ((0, rtl_events), (1, model_events)):
+        for cycle, name, values in events:
+            kind = name.rstrip("0123") if name.startswith("issue") else name
+            kinds.setdefault(kind, ([], []))[side].append((cycle, name, values))
+    result = {}
+    for kind, (rtl, model) in sorted(kinds.items()):
+        rtl.sort()
+        model.sort()
+        for index in range(max(len(rtl), len(model))):
+            left = rtl[index] if index < len(rtl) else None
+            right = model[index] if index < len(model) else None
+            if left != right:
+                result[kind] = min(event[0] for event in (left, right) if event is not None)
+                break
+    return result
+
+
+def refetch_errors(events, owners):
+    """Line requests that come again before another line of their L0 set has been filled.
+
+    Each partition has its own L0 of 32 sets and two ways, so a line leaves it only when another
+    line of its set is installed there, or at a core reset. owners gives the partition of each
+    request by cycle; fills follow the requests in order, four beats to a line."""
+    errors = []
+    last_request = {}
+    filled = {}
+    order = []
+    for cycle, name, values in sorted(events):
+        if name == "reset":
+            last_request.clear()
+            order.clear()
+        elif name == "fill":
+            line, beat = values
+            if beat == 3:
+                partition = order.pop(0)
+                filled.setdefault((partition, line & 31), []).append((cycle, line))
+        elif name == "fetch" and values[1]:
+            line = values[0]
+            partition = owners[cycle]
+            order.append(partition)
+            key = (partition, line)
+            if key in last_request:
+                since = last_request[key]
+                others = [other for when, other in filled.get((partition, line & 31), [])
+                          if when > since and other != line]
+                if not others:
+                    errors.append(f"partition {partition} requested line {line:x} in cycle {since} "
+                                  f"and again in cycle {cycle}")
+            last_request[key] = cycle
+    return errors
 
 
 def plant(model):
@@ -365,6 +441,24 @@ def plant(model):
     model.step = late
 
 
+def run_scenario(name, seed, l1_latency, release_latency, ideal_until, binary, out_dir, planted=False):
+    stimulus = build_stimulus(seed, l1_latency, release_latency, ideal_until)
+    scenario_dir = out_dir / name
+    scenario_dir.mkdir(parents=True, exist_ok=True)
+    write_stimulus(stimulus, scenario_dir / "stimulus.txt")
+    rtl_trace = run_bench(binary, scenario_dir)
+    model_trace, owners = run_model(stimulus, isu_model.IsuModel(WARPS))
+    stimulus["owners"] = owners
+    (scenario_dir / "rtl_trace.txt").write_text("\n".join(rtl_trace) + "\n")
+    (scenario_dir / "model_trace.txt").write_text("\n".join(model_trace) + "\n")
+    planted_trace = None
+    if planted:
+        model = isu_model.IsuModel(WARPS)
+        plant(model)
+        planted_trace, _ = run_model(stimulus, model)
+    return stimulus, rtl_trace, model_trace, planted_trace
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "build/model_compare"))
@@ -377,54 +471,71 @@ def main():
     label = "model-compare-bad" if args.bad else "model-compare"
 
     try:
-        stimulus = build_stimulus()
-        write_stimulus(stimulus, out_dir / "stimulus.txt")
         binary = build_bench(out_dir, args.threads)
-        rtl_trace = run_bench(binary, out_dir)
-        model_trace = run_model(stimulus, isu_model.IsuModel(WARPS))
-        if args.bad:
-            planted = isu_model.IsuModel(WARPS)
-            plant(planted)
-            planted_trace = run_model(stimulus, planted)
+        runs = [(scenario[0],) + run_scenario(*scenario, binary, out_dir, planted=args.bad)
+                for scenario in SCENARIOS]
     except (CompareError, AssertionError, KeyError) as error:
         print(f"{label} FAIL: {error}")
         return 1
-    (out_dir / "rtl_trace.txt").write_text("\n".join(rtl_trace) + "\n")
-    (out_dir / "model_trace.txt").write_text("\n".join(model_trace) + "\n")
 
     if args.bad:
         # The planted fault counts as caught only when it shows before the first mismatch of
         # the model as it stands.
+        name, stimulus, rtl_trace, model_trace, planted_trace = runs[0]
         _, _, clean_differing, _ = compare(rtl_trace, model_trace)
         _, _, differing, first = compare(rtl_trace, planted_trace)
         limit = clean_differing[0] if clean_differing else stimulus["cycles"]
         if first is None or first[0] >= limit:
-            print(f"{label} FAIL: the planted fault was not seen before cycle {limit}")
+            print(f"{label} FAIL: the planted fault was not seen before cycle {limit} of {name}")
             return 1
+
+        # The L0 check must also flag a request repeated one cycle after the first.
+        rtl_events = parse(rtl_trace, "RTL")
+        request = next(event for event in rtl_events if event[1] == "fetch" and event[2][1])
+        repeated = (request[0] + 1, "fetch", request[2])
+        owners = dict(stimulus["owners"])
+        owners[repeated[0]] = owners[request[0]]
+        if not refetch_errors(rtl_events + [repeated], owners):
+            print(f"{label} FAIL: a repeated line request was not flagged")
+            return 1
+        print(f"{name}: repeated request for line {request[2][0]:x} in cycle {repeated[0]} flagged")
         cycle, rtl_events, model_events = first
-        print(f"planted fault seen in cycle {cycle}")
+        print(f"{name}: planted fault seen in cycle {cycle}")
         print("  RTL:   " + ("; ".join(show(event) for event in rtl_events) or "nothing"))
         print("  model: " + ("; ".join(show(event) for event in model_events) or "nothing"))
         print(f"{label} PASS")
         return 0
 
-    rtl_count, model_count, differing, first = compare(rtl_trace, model_trace)
-    issued = sum(1 for line in rtl_trace if " issue" in line)
-    print(f"{stimulus['cycles']} cycles compared, {rtl_count} RTL events ({issued} operations), "
-          f"{model_count} model events, {len(differing)} cycles differ")
-    if first is not None:
-        cycle, rtl_events, model_events = first
-        print(f"first mismatch in cycle {cycle}")
-        print("  RTL:   " + ("; ".join(show(event) for event in rtl_events) or "nothing"))
-        print("  model: " + ("; ".join(show(event) for event in model_events) or "nothing"))
-    if rtl_count == 0 or issued == 0:
-        print(f"{label} FAIL: the RTL trace has no operations")
-        return 1
-    if first is not None:
-        print(f"{label} FAIL")
-        return 1
-    print(f"{label} PASS")
-    return 0
+    failed = False
+    for name, stimulus, rtl_trace, model_trace, _ in runs:
+        rtl_events, model_events, differing, first = compare(rtl_trace, model_trace)
+        issued = sum(1 for event in rtl_events if event[1].startswith("issue"))
+        print(f"{name}: {stimulus['cycles']} cycles compared, {len(rtl_events)} RTL events "
+              f"({issued} operations), {len(model_events)} model events, {len(differing)} cycles differ")
+        if issued == 0:
+            print(f"{name}: the RTL trace has no operations")
+            failed = True
+        if first is not None:
+            failed = True
+            cycle, rtl_first, model_first = first
+            print(f"  first mismatch in cycle {cycle}")
+            print("    RTL:   " + ("; ".join(show(event) for event in rtl_first) or "nothing"))
+            print("    model: " + ("; ".join(show(event) for event in model_first) or "nothing"))
+            kinds = first_by_kind(rtl_events, model_events)
+            print("  first differing cycle by event: " + ", ".join(f"{kind} {cycle}" for kind, cycle in kinds.items()))
+        resets = [(cycle, "reset", ()) for cycle, flag in enumerate(stimulus["flags"])
+                  if not flag & 8 and cycle and stimulus["flags"][cycle - 1] & 8]
+        # The partition of each request is the model's, which is exact while the traces match.
+        refetched = refetch_errors(rtl_events + resets, stimulus["owners"])
+        taken = [(stimulus["owners"].get(event[0]), event[2][0]) for event in rtl_events
+                 if event[1] == "fetch" and event[2][1]]
+        print(f"  {len(taken)} line requests, {len(taken) - len(set(taken))} of them for a line "
+              f"requested before, {len(refetched)} for a line still in the L0")
+        for error in refetched[:5]:
+            print("    " + error)
+        failed = failed or bool(refetched)
+    print(f"{label} {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
