@@ -123,6 +123,24 @@ Thread-block launch
 A launch is transferred in a cycle where ``launch_valid`` and ``launch_ready``
 are both high.
 
+``launch_ready`` is raised only for a launch that is offered and fits. A launch
+offered from cycle c, with a free block slot, enough free warps and no launch
+still starting, sees ``launch_ready`` high in cycle c + 2. After a transfer in
+cycle t, ``launch_ready`` stays low until the block's last start command has
+left, and rises again at the earliest in cycle t + 4 + r, where r is the number
+of start rounds of the block.
+
+Start commands leave in rounds of one warp per partition and cycle, the first
+round in cycle t + 2. The partitions are taken in turn from a start pointer, and
+each partition that has a free warp starts its lowest free local warp until the
+block is complete. The pointer then moves on past the last partition used, so
+consecutive warps of a block, and the first warp of the next block, go to
+consecutive partitions. ``rst_n`` sets the pointer to partition 0. A start
+command reaches the partition pins two cycles after its round, and the warp's
+first fetch is selected two cycles later, in t + 6 for the first round. When that
+fetch misses and the miss arbiter is idle, its line request is at
+``fetch_req_valid`` in cycle t + 13.
+
 ====== ============= ========================================================
 Bits   Field         Meaning
 ====== ============= ========================================================
@@ -258,6 +276,10 @@ Outer edge:
 ``exec_busy``              8     in   Execution unit busy
 ========================== ===== ==== =============================================
 
+``stat_issue`` and ``arrive_valid`` are raised from the control stage, so they
+are at the pins two cycles after the select. ``ISSUE_COUNTn`` counts an
+operation selected in cycle s from cycle s + 4.
+
 A partition has at most two miss requests outstanding (one per line buffer),
 so the spine keeps a two-entry queue for each partition and needs no ready.
 Fill beats for a partition arrive in the order of its requests, four beats a
@@ -269,8 +291,13 @@ AXI4-Lite registers
 Unmapped addresses read as zero and ignore writes. Every response is OKAY.
 Every writable bit lies in byte 0, so a write acts only when ``s_axi_wstrb[0]``
 is set. The protection bits are ignored. A read is taken at one ``axi_clk``
-edge and its data is returned at the next. A write completes one ``axi_clk``
-edge after both its address and its data have been taken.
+edge and its data is returned at the next: the register is sampled in the
+``clk`` cycle that ends with that edge, and ``s_axi_rvalid`` rises with it, so
+the data is transferred two edges after the address at the earliest. A write
+completes one ``axi_clk`` edge after both its address and its data have been
+taken: the register is written at that edge and ``s_axi_bvalid`` rises with it.
+A ``CONTROL`` write that completes at the edge ending ``clk`` cycle e acts on
+issue select and on the next-line prefetch from cycle e + 3.
 
 ======= ================ ==== ======= ==============================================
 Offset  Name             Kind Domain  Contents
@@ -372,7 +399,10 @@ cycle d only when:
 
 While the queue is full, or its head has waited 8 cycles or more, select takes
 no fixed-latency operation. The hold ends in the cycle in which the head leaves,
-so select can take a fixed-latency operation in that cycle.
+so select can take a fixed-latency operation in that cycle. The wait is counted
+from the first cycle in which the operation is the queue's head, which is the
+cycle after it enters an empty queue from allocate or the cycle after the head
+before it leaves. The hold therefore starts in the ninth cycle at the head.
 
 Barrier counters
 ~~~~~~~~~~~~~~~~
@@ -397,7 +427,8 @@ fetch in flight or waiting on a line buffer.
 
 A block barrier instruction is issued like any other and reports an arrival
 for the warp's block slot. The warp then selects nothing until the spine
-releases that slot.
+releases that slot. When the last warp of a block to arrive is selected in
+cycle s, every warp of the block can be selected again from cycle s + 9.
 
 Meeting requests
 ----------------
@@ -456,9 +487,42 @@ Fetch select
 ------------
 
 Each cycle fetch select takes one warp of the partition. It keeps the warp
-that issued last while that warp can fetch and has a free buffer entry, and
-otherwise takes the youngest warp, by start order, that can. A warp that waits
-on a line buffer, has exited or has no free entry takes no fetch slot.
+that issued last, which is the warp selected for issue in the previous cycle,
+while that warp can fetch and has a free buffer entry, and otherwise takes the
+youngest warp, by start order, that can. A warp that waits on a line buffer, has
+exited or has no free entry takes no fetch slot.
+
+A fetch selected in cycle f reads the tag and data ways in f + 1, is compared in
+f + 2 and is written to the instruction buffer at the end of f + 3, so select
+can take the instruction from f + 4. A fetch that misses is dropped together
+with the warp's younger fetches in flight, and the warp fetches again from the
+missing address once it is woken.
+
+A demand miss found in f + 2 takes a free line buffer, and its request is at
+the partition's ``miss_valid`` in f + 4. With the miss arbiter idle it is at
+``fetch_req_valid`` in f + 7. When both line buffers were free and prefetch is
+enabled, fetch select takes no warp in f + 3, the next line is looked up in the
+tag ways in f + 4 and f + 5, and unless it is cached or already held its
+request follows the demand request three cycles later.
+
+A fill beat at the west port in cycle b is taken by its line buffer in b + 3. A
+warp that waits for that beat can be fetched again from b + 4, so its
+instruction can be selected in b + 8 and reach ``issue_op`` in b + 12. A full
+line buffer is copied into a way one slot per cycle over 8 cycles, starting two
+cycles after its last beat is taken. Until the copy ends, the line is read from
+the line buffer.
+
+L0 replacement
+--------------
+
+Each partition's L0 holds 64 lines in 32 sets of two ways. The set is line
+address bits 4:0. A line is installed in an invalid way of its set, otherwise
+in the way used less recently (a hit or an install counts as a use), and that
+way's valid bit is cleared when its copy starts. A line is requested from the
+L1 only when it is in neither way of its set and in no line buffer. A line that
+has been filled is therefore requested again only after another line of its set
+has replaced it, or after a core reset. The next-line prefetch keeps the same
+rule.
 
 Single-warp rate
 ----------------

@@ -2,7 +2,7 @@
 
 Where the contract leaves a latency open, the model takes the register stages of
 the RTL, so that a port-level compare can hold it to the RTL cycle for cycle. The
-stages are listed under Partition behaviour in the interface contract.
+interface contract gives the resulting delays.
 
 =============================  ==================================================
 Spine                          Every west input and output and every partition
