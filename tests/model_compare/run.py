@@ -91,13 +91,15 @@ def build_program():
 
 # STIMULUS
 SCENARIOS = (
-    # name, seed, L1 latency, release latency, last cycle of the ideal L1 and idle lanes
-    ("steady", 7, 6, 9, 1500),
-    ("tight", 11, 1, 3, 0),
+    # name, seed, L1 latency, release latency, last cycle of the ideal L1 and idle lanes,
+    # longest exec_busy burst
+    ("steady", 7, 6, 9, 1500, 1),
+    ("tight", 11, 1, 3, 0, 1),
+    ("bursts", 23, 3, 12, 0, 12),
 )
 
 
-def build_stimulus(seed, l1_latency, release_latency, ideal_until):
+def build_stimulus(seed, l1_latency, release_latency, ideal_until, longest_busy):
     program = build_program()
     rng = random.Random(seed)
     labels = dict(program.labels)
@@ -116,7 +118,8 @@ def build_stimulus(seed, l1_latency, release_latency, ideal_until):
                        (1000, 1, 0x004, 0x0F), (1400, 1, 0x004, 0x1F),
                        (1700, 0, 0x040, 0), (1700, 0, 0x044, 0), (1700, 0, 0x048, 0), (1700, 0, 0x054, 0),
                        (1700, 0, 0x008, 0), (1700, 0, 0x00C, 0), (1700, 0, 0x010, 0), (1700, 0, 0x080, 0),
-                       (1800, 1, 0x008, 0x3F), (1800, 0, 0x008, 0), (3050, 1, 0x004, 0x15),
+                       (1800, 1, 0x008, 0x3F), (1800, 0, 0x008, 0), (2598, 0, 0x040, 0),
+                       (2606, 0, 0x040, 0), (2606, 0, 0x010, 0), (3050, 1, 0x004, 0x15),
                        (3060, 0, 0x004, 0), (3060, 0, 0x0C4, 0), (3060, 0, 0x014, 0),
                        (3110, 0, 0x004, 0), (3110, 0, 0x008, 0), (3300, 0, 0x070, 0), (3300, 0, 0x044, 0),
                        (3900, 0, 0x040, 0), (3900, 0, 0x050, 0), (3900, 0, 0x060, 0), (3900, 0, 0x070, 0)]
@@ -126,6 +129,7 @@ def build_stimulus(seed, l1_latency, release_latency, ideal_until):
     flags = []
     busy = []
     injected = []
+    bursts = [[0] * 8 for _ in range(4)]        # cycles left of each unit's busy burst
     for cycle in range(cycles):
         rst_n = int(cycle >= 8 and not 2600 <= cycle < 2606)
         aresetn = int(cycle >= 8 and not 3100 <= cycle < 3110)
@@ -137,7 +141,11 @@ def build_stimulus(seed, l1_latency, release_latency, ideal_until):
             lanes = 0
             for part in range(4):
                 if rng.random() < 0.04:
-                    lanes |= 1 << (8 * part + rng.randrange(8))
+                    bursts[part][rng.randrange(8)] = rng.randint(1, longest_busy)
+                for unit in range(8):
+                    if bursts[part][unit]:
+                        bursts[part][unit] -= 1
+                        lanes |= 1 << (8 * part + unit)
         stray = int(cycle in (1300, 2606, 3700))
         flags.append((stray << 4) | (rst_n << 3) | (aresetn << 2) | (ready << 1) | beat_ok)
         busy.append(lanes)
@@ -213,7 +221,7 @@ def run_model(stimulus, model):
         inputs.update(s_axi_awvalid=axi["aw"], s_axi_awaddr=axi["awaddr"], s_axi_wvalid=axi["w"],
                       s_axi_wdata=axi["wdata"], s_axi_arvalid=axi["ar"], s_axi_araddr=axi["araddr"])
 
-        owner = model.head[0] if model.head is not None else None
+        owner = model.head[0] if getattr(model, "head", None) is not None else None
         outputs = model.step(inputs)
 
         if outputs["launch_ready"] != last_ready:
@@ -441,8 +449,9 @@ def plant(model):
     model.step = late
 
 
-def run_scenario(name, seed, l1_latency, release_latency, ideal_until, binary, out_dir, planted=False):
-    stimulus = build_stimulus(seed, l1_latency, release_latency, ideal_until)
+def run_scenario(name, seed, l1_latency, release_latency, ideal_until, longest_busy, binary, out_dir,
+                 planted=False):
+    stimulus = build_stimulus(seed, l1_latency, release_latency, ideal_until, longest_busy)
     scenario_dir = out_dir / name
     scenario_dir.mkdir(parents=True, exist_ok=True)
     write_stimulus(stimulus, scenario_dir / "stimulus.txt")
