@@ -384,7 +384,8 @@ class FetchFront:
     def step(self, start, fill, prefetch_enable, counts, last_issue, exit_warp, live):
         """One cycle. start is (warp, pc) or None, fill the beat or None, counts the buffer
         entries of each warp, last_issue and exit_warp the warp in control or None. Returns
-        the buffer write (warp, address, instruction) of this cycle or None."""
+        the buffer write (warp, address, instruction) of this cycle or None, and the miss
+        register's next value (valid, line, prefetch)."""
         warps = self.warps
         start_warp = start[0] if start is not None else None
 
