@@ -15,9 +15,10 @@ RTL = $(wildcard rtl/pkg/*.sv rtl/*.sv)
 model:
 	$(MAKE) -f model/model.mk model
 
-# CI: the function checks, the reset simulation, the partition through placement and both early sign-offs
-CI_STEPS = model function fourstate fourstate-bad subcore-place subcore-check subcore-check-faults \
-  subcore-gate-faults subcore-early top-early
+# CI: the model and its compare with the RTL, the function checks, the reset simulation, the partition through
+# placement and both early sign-offs
+CI_STEPS = model model-compare model-compare-bad function fourstate fourstate-bad subcore-place subcore-check \
+  subcore-check-faults subcore-gate-faults subcore-early top-early
 
 test:
 	bash tests/ci_steps.sh $(CI_STEPS)
@@ -155,3 +156,4 @@ include flow/isu_top/top.mk
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
 include tests/targets/targets.mk
+include tests/model_compare/compare.mk

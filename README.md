@@ -69,6 +69,7 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 | `make test` | The test command, which CI runs: model tests; lock, design, bench, coverage and mutants; the four-state run and its spoiled cases; the partition through placement with its floorplan and flow-gate checks; the early sign-off of both levels |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make model` | The reference model's own tests |
+| `make model-compare`, `make model-compare-bad` | The model against the RTL, cycle by cycle at the ports of `isu_top`, and a planted model fault that must be caught |
 | `make signoff` | Both levels from the RTL to GDS, the whole sign-off of each, flat timing, the target checks with their planted faults and the scan flush (about three hours on eight threads, outside CI) |
 | `make subcore-place` ... `subcore-final`, `subcore-views`, `subcore-signoff` | The partition by stage, its hand-off views (one corner a session) and its whole sign-off |
 | `make top-place` ... `top-final`, `top-eco`, `top-signoff` | The top by stage, with the partition's views |
@@ -134,5 +135,10 @@ Beyond that list, these are known and open:
 - The scan flush is two-state and zero-delay, and the project has no capture
   mode. The four-state run leaves out the RTL's concurrent assertions, which
   Icarus cannot read.
-- The reference model has its own tests but has not been compared with the RTL
-  cycle by cycle.
+- The reference model matches the RTL in every cycle at the ports of `isu_top`
+  in three 4,200-cycle scenarios (`make model-compare`,
+  `runs/model_compare.rst`). Its spine and fetch front end now follow the
+  RTL's register stages, whose delays the contract did not fix before and now
+  states, so in those parts the compare checks those delays rather than an
+  independent reading. `WARPS` other than 12, AXI4-Lite back-pressure and
+  overlapping transfers, and the scan ports are not compared.
