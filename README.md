@@ -66,7 +66,7 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command, which CI runs: model tests; lock, design, bench, coverage and mutants; the four-state run and its spoiled cases; the partition through placement with its floorplan and flow-gate checks; the early sign-off of both levels |
+| `make test` | The test command, which CI runs: model tests and the model compare with its planted fault; lock, design, bench, coverage and mutants; the four-state run and its spoiled cases; the partition through placement with its floorplan and flow-gate checks; the early sign-off of both levels |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make model` | The reference model's own tests |
 | `make model-compare`, `make model-compare-bad` | The model against the RTL, cycle by cycle at the ports of `isu_top`, and a planted model fault that must be caught |
