@@ -26,6 +26,7 @@ r10   detailed route and final     +32.6     0         +15.0 grt    0          0
 r11   sign-off on r10's layout     +32.6     0         +7.6         0          0     6,372 cells
 r12   sign-off, SIGNOFF PASS       +32.6     0         +7.6         0          0     6,372 cells
 r13   sign-off, RTL dff8973, PASS  +32.6     0         +7.6         0          0     6,372 cells
+r14   clean rebuild, ECO, PASS     +23.1     0         +9.2         0          0     6,383 cells
 ===== ============================ ========= ========= ============ ========== ===== ==================
 
 Records:
@@ -43,6 +44,7 @@ Records:
 * ``r11_subcore_signoff.rst``: the sign-off of the rebuilt partition, with every check passing on its own items.
 * ``r12_subcore_signoff_pass.rst``: the whole run on r10's layout with the pending list emptied, and its verdict.
 * ``r13_subcore_signoff_assertions.rst``: the whole run again after the assertion-only RTL change.
+* ``r14_clean_rebuild.rst``: the partition rebuilt from a clean checkout, its one-endpoint miss, the ECO stage that closes it, and its passing whole run.
 
 The placement picture is ``isu_subcore_placed.png`` (``make subcore-picture``), and the
 routed layout of r10 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).
