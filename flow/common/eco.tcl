@@ -16,7 +16,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 set ::clock_tree_built 1
-source $::env(FUNC_SDC_FILE)
+
+# MODE
+# A round in shift mode frees scan_en again, as the flow's shift hold repair does: OpenSTA passes no edge
+# through the clock gate while its test enable is held at 1, and the AXI4-Lite registers would go untimed.
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
+  source $::env(SHIFT_SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+} else {
+  source $::env(FUNC_SDC_FILE)
+}
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,5 +1,5 @@
 .PHONY: top-synth top-early top-views top-floorplan top-place top-global-route top-picture
-.PHONY: top-cts top-grt top-route top-final top-eco top-bumps top-signoff
+.PHONY: top-cts top-grt top-route top-final top-eco top-eco-shift top-bumps top-signoff
 
 # PARTITION VIEWS
 # The top reads the partition's delivered views. A rehearsal on an earlier routed partition names its folder
@@ -105,14 +105,23 @@ top-final:
 
 # ECO
 # A repair round on the final database, written as its fill stage in a flow variant of its own, which then
-# goes through the final report and the GDS like the base.
+# goes through the final report and the GDS like the base. A second round repairs shift-mode hold on the
+# first one's result, since the AXI4-Lite inputs count from clk in shift mode, about 50 ps ahead of the
+# registers' own clock, and the flow's shift repair before routing left them a few ps short.
 TOP_ECO_RESULTS = build/isu_top/results/asap7/isu_top/eco
+TOP_SHIFT_ECO_RESULTS = build/isu_top/results/asap7/isu_top/eco_shift
 top-eco:
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_HOLD_MARGIN=5
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(TOP_ECO_RESULTS)/6_final.odb build/isu_top/final.odb
-	cp $(TOP_ECO_RESULTS)/6_final.gds build/isu_top/final.gds
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
+	$(MAKE) --no-print-directory top-eco-shift
+
+top-eco-shift:
+	$(TOP_FLOW) FLOW_VARIANT=eco_shift run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_MODE=shift ECO_HOLD_MARGIN=10
+	$(TOP_FLOW) FLOW_VARIANT=eco_shift do-6_report do-gds
+	cp $(TOP_SHIFT_ECO_RESULTS)/6_final.odb build/isu_top/final.odb
+	cp $(TOP_SHIFT_ECO_RESULTS)/6_final.gds build/isu_top/final.gds
 	$(TOP_FLOW) elapsed
 
 # SIGN-OFF
