@@ -55,8 +55,11 @@ every latency that passes near them are estimates.
 Partition
 ---------
 
-Measured by flat run f05 (the delivered partition timed alone, with its own
-constraints), from the partition's ``clk`` pin.
+Measured by flat run f05 (the partition r10 timed alone, with its own
+constraints), from the partition's ``clk`` pin. The partition was rebuilt as
+r14, whose routed report gives a mean flop latency of 217.7 ps and 30.3 ps of
+skew at SS (129.8 ps and 23.3 ps at FF), and the memory clock pins 1 to 14 ps
+after that mean. r14 was not timed alone in a flat run.
 
 ====================================== ======== ======================= =======================
 Sinks                                  Budget   SS (ps)                 FF (ps)
@@ -87,24 +90,25 @@ The top takes up part of the difference at the partition pins (see below).
 Both levels
 -----------
 
-Measured by flat run f07: the routed top after its ECO (isu_top r05 and r06)
-with the delivered partition views in all four places. Latencies count from
-the ``clk`` port. The tables are printed by ``tests/targets/clock_table.py``
-from the run's ``func_slow`` and ``func_fast`` folders.
+Measured by flat run f09: the top rebuilt as isu_top r08, after both its ECO
+rounds, with the views of the rebuilt partition r14 in all four places.
+Latencies count from the ``clk`` port. The tables are printed by
+``tests/targets/clock_table.py`` from the run's ``func_slow`` and
+``func_fast`` folders.
 
 ======================== =========== ====================== ======================
 Sinks                    Budget (ps) SS (ps)                FF (ps)
 ======================== =========== ====================== ======================
-``u_subcore0`` clock pin 210 to 230  264.5                  163.6
-``u_subcore1`` clock pin 210 to 230  256.6                  156.2
-``u_subcore2`` clock pin 210 to 230  264.4                  163.5
-``u_subcore3`` clock pin 210 to 230  256.8                  156.3
-``u_subcore0`` flops     460 to 540  453.9 (444.0 to 469.7) 278.3 (271.5 to 290.2)
-``u_subcore1`` flops     460 to 540  445.5 (435.6 to 461.3) 270.7 (263.9 to 282.6)
-``u_subcore2`` flops     460 to 540  453.8 (443.9 to 469.6) 278.2 (271.4 to 290.1)
-``u_subcore3`` flops     460 to 540  445.7 (435.8 to 461.5) 270.9 (264.1 to 282.8)
-Spine registers (2,770)  470 to 530  438.8 (430.8 to 447.2) 253.9 (247.9 to 260.1)
-AXI4-Lite registers (78) 470 to 530  486.6 (484.2 to 488.9) 277.0 (274.8 to 279.3)
+``u_subcore0`` clock pin 210 to 230  273.9                  169.6
+``u_subcore1`` clock pin 210 to 230  258.1                  156.2
+``u_subcore2`` clock pin 210 to 230  273.9                  169.6
+``u_subcore3`` clock pin 210 to 230  258.2                  156.3
+``u_subcore0`` flops     460 to 540  471.0 (456.5 to 486.7) 290.1 (278.5 to 301.7)
+``u_subcore1`` flops     460 to 540  456.2 (441.6 to 471.9) 277.5 (265.8 to 289.0)
+``u_subcore2`` flops     460 to 540  471.1 (456.6 to 486.8) 290.2 (278.5 to 301.8)
+``u_subcore3`` flops     460 to 540  456.3 (441.8 to 472.0) 277.6 (266.0 to 289.2)
+Spine registers (2,770)  470 to 530  447.1 (431.0 to 462.6) 264.9 (253.7 to 277.9)
+AXI4-Lite registers (78) 470 to 530  510.2 (507.4 to 513.7) 289.6 (286.9 to 293.0)
 ======================== =========== ====================== ======================
 
 The 24 memories, at SS, each against the 460 to 540 ps budget of partition
@@ -113,12 +117,12 @@ sinks:
 ==================================== ============== ============== ============== ==============
 Memory clock pin                     ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
 ==================================== ============== ============== ============== ==============
-``u_l0_cache.u_data_way0.u_ram/clk`` 462.6          454.2          462.5          454.4
-``u_l0_cache.u_data_way1.u_ram/clk`` 457.8          449.4          457.7          449.6
-``u_l0_cache.u_tag_way0.u_ram/clk``  465.6          457.2          465.5          457.4
-``u_l0_cache.u_tag_way1.u_ram/clk``  460.4          452.0          460.3          452.2
-``u_ram_high.u_macro/rclk, wclk``    470.3, 470.4   461.9, 462.0   470.1, 470.3   462.1, 462.2
-``u_ram_low.u_macro/rclk, wclk``     464.6, 464.6   456.2, 456.2   464.5, 464.4   456.4, 456.4
+``u_l0_cache.u_data_way0.u_ram/clk`` 484.0          469.1          484.0          469.3
+``u_l0_cache.u_data_way1.u_ram/clk`` 472.4          457.6          472.5          457.7
+``u_l0_cache.u_tag_way0.u_ram/clk``  484.8          469.9          484.9          470.1
+``u_l0_cache.u_tag_way1.u_ram/clk``  474.1          459.2          474.2          459.4
+``u_ram_high.u_macro/rclk, wclk``    481.0, 481.3   466.1, 466.5   481.1, 481.4   466.3, 466.6
+``u_ram_low.u_macro/rclk, wclk``     478.8, 479.0   464.0, 464.1   478.9, 479.1   464.1, 464.3
 ==================================== ============== ============== ============== ==============
 
 And at FF:
@@ -126,12 +130,12 @@ And at FF:
 ==================================== ============== ============== ============== ==============
 Memory clock pin                     ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
 ==================================== ============== ============== ============== ==============
-``u_l0_cache.u_data_way0.u_ram/clk`` 283.3          275.7          283.2          275.8
-``u_l0_cache.u_data_way1.u_ram/clk`` 279.8          272.2          279.7          272.4
-``u_l0_cache.u_tag_way0.u_ram/clk``  284.4          276.8          284.3          277.0
-``u_l0_cache.u_tag_way1.u_ram/clk``  280.8          273.2          280.7          273.4
-``u_ram_high.u_macro/rclk, wclk``    285.9, 285.9   278.3, 278.3   285.8, 285.8   278.4, 278.5
-``u_ram_low.u_macro/rclk, wclk``     282.9, 282.9   275.3, 275.3   282.8, 282.8   275.5, 275.4
+``u_l0_cache.u_data_way0.u_ram/clk`` 297.8          285.2          297.9          285.3
+``u_l0_cache.u_data_way1.u_ram/clk`` 289.0          276.4          289.1          276.6
+``u_l0_cache.u_tag_way0.u_ram/clk``  298.1          285.5          298.2          285.6
+``u_l0_cache.u_tag_way1.u_ram/clk``  289.6          276.9          289.6          277.1
+``u_ram_high.u_macro/rclk, wclk``    294.2, 294.5   281.5, 281.8   294.3, 294.6   281.7, 282.0
+``u_ram_low.u_macro/rclk, wclk``     291.2, 291.4   278.6, 278.8   291.3, 291.5   278.7, 278.9
 ==================================== ============== ============== ============== ==============
 
 Against the targets:
@@ -139,23 +143,23 @@ Against the targets:
 =================================== ========== ========== ==========
 Figure                              SS         FF         Limit
 =================================== ========== ========== ==========
-Insertion, latest ``clk`` sink      501.1 ps   309.1 ps   595 ps
-Insertion, latest ``axi_clk`` sink  520.4 ps   296.5 ps   714 ps
-Skew over all 30,864 sinks          58.1 ps    42.3 ps    100 ps
+Insertion, latest ``clk`` sink      518.7 ps   321.3 ps   595 ps
+Insertion, latest ``axi_clk`` sink  546.7 ps   311.1 ps   714 ps
+Skew over all 30,864 sinks          82.8 ps    48.1 ps    100 ps
 =================================== ========== ========== ==========
 
-Both targets are met at both corners. The latest ``clk`` sink is a buffer
-control flop of ``u_subcore0`` (``u_ibuf.control[1][32]``), and the latest
-``axi_clk`` sink is ``u_axi_slave.write_address[10]``. The insertion figures
+Both targets are met at both corners. The latest ``clk`` sink is a line
+buffer flop of ``u_subcore2`` (``u_fetch.u_miss.data[1][388]``), and the
+latest ``axi_clk`` sink is ``u_axi_slave.write_strobe``. The insertion figures
 are late arrivals, so they stand about 5% above the midway figures of the
 tables.
 
 The sinks do not sit in the planned windows, and they need not. The top brings
-``clk`` to the partition pins 27 to 35 ps later than planned, and the sinks
-then lie between 431 and 489 ps at SS. The east pair (``u_subcore1`` and
-``3``) is clocked 8 ps before the west pair, the spine registers 7 to 15 ps before
-the partition flops, and the AXI4-Lite registers 48 ps after the spine
+``clk`` to the partition pins 28 to 44 ps later than planned, and the sinks
+then lie between 431 and 514 ps at SS. The east pair (``u_subcore1`` and
+``3``) is clocked 15 ps before the west pair, the spine registers 9 to 24 ps
+before the partition flops, and the AXI4-Lite registers 63 ps after the spine
 registers. The spread from the earliest spine register to the latest
-AXI4-Lite register makes the 58.1 ps of skew. The top r04 (run f04) gave
-60.2 ps and 511.0 ps, and the top routed against r08's views (run f02) gave
-51.6 ps and 496.1 ps.
+AXI4-Lite register makes the 82.8 ps of skew, 17 ps inside the limit. The top
+r05 after its ECO (run f07) gave 58.1 ps and 501.1 ps, r04 (f04) 60.2 ps and
+511.0 ps.

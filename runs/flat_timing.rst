@@ -345,3 +345,27 @@ from it. It did::
 The first version of the path search kept both searches' results before
 reading them, and ``sta`` crashed, since each search frees the paths of the
 one before. The script now reads each slack at once.
+
+f09: the rebuilt top r08 with the rebuilt partition r14
+-------------------------------------------------------
+
+``make flat-sta``, ``make scan-enable-sta`` and ``make scan-enable-sta-bad``
+in the clean clone, on the top after both ECO rounds (``eco_shift``) and the
+views of r14. Every item passed, and the held case found no path.
+
+===== ====== ============ ========== ================== ========== ==================
+Mode  Corner Setup (ps)   Hold (ps)  Insertion (ps)     Skew (ps)  Across the pins,
+                                                                   setup / hold (ps)
+===== ====== ============ ========== ================== ========== ==================
+func  SS     +22.3        +35.2      518.7 (595)        82.8       +212.9 / +63.1
+func  FF     +145.7       +11.8      321.3 (595)        48.1       +335.3 / +23.5
+shift SS     +99.3        +35.2                                    +5,656.9 / +63.1
+shift FF     +145.5       +11.8                                    +5,779.3 / +23.5
+===== ====== ============ ========== ================== ========== ==================
+
+The latest ``axi_clk`` sink arrives at 546.7 ps at SS (311.1 ps at FF)
+against its 714 ps limit. The skew of 82.8 ps at SS runs from a spine register
+at 431.0 ps to the AXI4-Lite register ``write_strobe`` at 513.7 ps (isu_top
+r08). ``scan_en`` edges at the shift clock: setup +4,987.8 ps and hold
++100.8 ps at SS, +5,354.8 ps and +74.0 ps at FF. The per-sink tables of the
+clock budget still come from f07.

@@ -47,7 +47,7 @@ Records:
 * ``r14_clean_rebuild.rst``: the partition rebuilt from a clean checkout, its one-endpoint miss, the ECO stage that closes it, and its passing whole run.
 
 The placement picture is ``isu_subcore_placed.png`` (``make subcore-picture``), and the
-routed layout of r10 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).
+routed layout of r14 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).
 
 Top level
 ---------
@@ -68,6 +68,7 @@ isu_top r04  ECO, sign-off, final views       +33.8     0         -9.2 shift   0
 isu_top r05  denser grid, sign-off, ECO       +63.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
 isu_top r06  sign-off after the ECO           +63.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
 isu_top r07  whole sign-off, SIGNOFF PASS     +63.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
+isu_top r08  rebuilt on r14, SIGNOFF PASS     +39.2     0         +10.7 shift  0          0     2,435 (18,163 cells)
 ============ ================================ ========= ========= ============ ========== ===== ==================
 
 From r03 the partitions are views written from a routed partition, r08's in
@@ -85,4 +86,6 @@ Records: ``isu_top_r01_synthesis.rst``, ``isu_top_r02_floorplan.rst``,
 and ``isu_top_placed.png`` (``make top-picture``) show r05, and
 ``isu_top_final.png`` the final database after its ECO. The sign-off of that
 database split over two runs is ``isu_top_r06_eco_signoff.rst``, and its whole
-run, which passed, is ``isu_top_r07_whole_signoff.rst``.
+run, which passed, is ``isu_top_r07_whole_signoff.rst``. The top rebuilt on the
+rebuilt partition r14, with the shift-mode ECO round and its passing whole run, is
+``isu_top_r08_clean_rebuild.rst``. The pictures now show r08 and r14.

@@ -128,3 +128,15 @@ After the top's ECO
 
 The chains are those of r05 (3,852 and 3,856 flops), since the ECO resized
 cells and added buffers off the chains.
+
+Clean rebuild
+-------------
+
+``make scan-shift`` and ``make scan-shift-bad`` in the clean clone, on the
+rebuilt top (isu_top r08, after both ECO rounds) and partition (r14), passed::
+
+  SCAN SHIFT PASS: 8 chains, 1830 cycles, 7508 bits checked, no mismatch
+  SCAN SHIFT PASS: 8 chains, 7792 cycles, 31344 bits checked, no mismatch
+
+The first line is the partition alone and the second the top, with the same
+chain lengths as before. Both planted faults failed their own chain as planned.

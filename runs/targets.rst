@@ -242,3 +242,26 @@ passed every item in 19 s::
   PASS  partition power isu_top: 193.60 mW for 4 copies (partition's own run: 4 x 48.44 mW +/- 5%), from build/signoff/isu_top/report.json
 
 ``make target-checks-bad`` was not repeated on these inputs.
+
+Clean rebuild
+-------------
+
+``make target-checks`` and ``make target-checks-bad`` ran in the clean clone
+on the rebuilt layouts (partition r14, top r08 after both ECO rounds), flat
+run f09 and the sign-off reports of r14 and isu_top r08. Every item passed,
+and every planted fault failed as planned
+(``target-checks-bad: every check failed on its planted fault``)::
+
+  PASS  hold buffers isu_subcore: 2.78% of cell area (limit under 10%), 2435 buffers of 177.5 um2 in 6,383.0 um2, from build/isu_subcore/final.odb
+  PASS  hold buffers isu_top: 8.10% of cell area (limit under 10%), 2706 buffers of 197.3 um2 in 2,434.9 um2, from build/isu_top/final.odb
+  PASS  SLVT share isu_subcore: 12.65% of 46117 cells (limit 25%), SL 5835, L 11044, R 29238, from build/isu_subcore/final.odb
+  PASS  SLVT share isu_top: 11.39% of 18163 cells (limit 25%), SL 2068, L 5148, R 10947, from build/isu_top/final.odb
+  PASS  outline utilization: 52.93% at synthesis (limit 53 +/- 1%), cells 5,484.3 um2, macros 3,413.3 um2, core 16,808.9 um2, from build/isu_subcore/synth.v
+  PASS  channel u_subcore0 to u_subcore1: 0.378 um (limit 0 to 10 um), from build/isu_top/final.odb
+  PASS  ir total VDD: 1.367% = 0.315% partition + 1.052% top (limit 2.0%)
+  PASS  ir total VSS: 1.624% = 0.300% partition + 1.324% top (limit 2.0%)
+  PASS  macro power isu_subcore: 30.33 mW in 6 memories (at least the plan's 10.0 mW, -5%), of which 20.33 mW is their Liberty power, from build/signoff/isu_subcore_pass/report.json
+  target-checks: 0 of 9 scripts failed
+
+The outline figure follows the new synthesis (42,923 cells): 52.93% of the
+same core, and 55.97% once the flops become scan flops.
