@@ -708,7 +708,10 @@ RTL freeze
 The RTL is frozen at commit ``7e32109``, whose last change ended the queue's
 fixed-latency hold in the cycle that the head leaves (a traced loss of issue
 slots in the workload run). After the freeze an RTL change needs a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. One change followed, to assertions only
+(``e119215`` and ``dff8973``, from failing gate-level runs of the top). It left
+the function unchanged but moved the synthesized netlist from 43,043 to 42,923
+cells, so the layouts were rebuilt from it (run r14).
 
 The floorplan at 53% gives these outlines. The measured latencies, power and
 drop are in the clock budget and the run records.

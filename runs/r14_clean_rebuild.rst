@@ -78,6 +78,15 @@ the cells in SLVT. The survivors are 2, 91, 92, 101 and 110 (``runs/verif_mutant
 routed report gives the memory clock pins 1 to 14 ps after the flops' mean at
 SS, and the worst ``scan_en`` slew 165.7 ps.
 
+A second whole run on the same layout, on ``f8dd7d3`` with ``--record``
+(``--out build/signoff/isu_subcore_rec``), passed again and wrote the
+partition's figures to ``runs/signoff.csv``::
+
+  SIGNOFF PASS isu_subcore: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+In that run the mutant draw set 91 aside by rule and redrew it, and the
+control figure was 80.0% again.
+
 Not checked here
 ----------------
 
