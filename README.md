@@ -25,7 +25,7 @@ change and cannot be rebuilt from the committed files (run r14).
 ## Targets and results
 
 Figures come from the runs named in the last column, made on commits up to
-`COMMIT`. Run names refer to the records under `runs/` (r01 to r14 for the
+`f8dd7d3`. Run names refer to the records under `runs/` (r01 to r14 for the
 partition, isu_top r01 to r08 for the top, f01 to f09 for flat timing).
 Figures that pass through the memories rest on their typical-only Liberty
 views and are estimates.
