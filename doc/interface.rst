@@ -285,6 +285,10 @@ so the spine keeps a two-entry queue for each partition and needs no ready.
 Fill beats for a partition arrive in the order of its requests, four beats a
 line.
 
+``miss_addr`` and ``miss_prefetch`` change only in a cycle in which
+``miss_valid`` is high, and they are 0 after a reset until the first request,
+so the long wires to the spine toggle once per request.
+
 AXI4-Lite registers
 -------------------
 

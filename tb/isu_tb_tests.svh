@@ -75,6 +75,11 @@
     memory_hold = 1'b0;
     memory_hold_slots = '0;
     port_log_on = 1'b0;
+    port_phase_active = 1'b0;
+    for (int part = 0; part < 4; part++) begin
+      miss_reset_run[part] = 0;
+      miss_hold_armed[part] = 1'b0;
+    end
     memory_fixed_min = 2;
     memory_fixed_max = 8;
     memory_var_min = 10;
@@ -926,6 +931,10 @@
     wait_quiet(50, 1000);
     check_counters("var_queue");
     finish_checks();
+
+    // Exact compare with the reference model
+    port_compare("bursts");
+    port_compare("slot_free");
   endtask
 
   // 7 EXIT AND SLOT REUSE

@@ -105,25 +105,30 @@ module isu_top_tb;
   `include "isu_tb_l1.svh"
   `include "isu_tb_launch.svh"
   `include "isu_tb_axi.svh"
+  `include "isu_tb_ports.svh"
+  `include "isu_tb_partition_pins.svh"
   `include "isu_tb_tests.svh"
 
   // CYCLE
   // Every input is driven and every output sampled at the falling edge, so that a
   // cycle's inputs and outputs are settled on both sides of the edge that ends it.
+  // The port compare phase drives the ports itself, so the usual sources and their checks stand aside.
   always @(negedge clk) begin
     now = now + 1;
-    core_reset_tick();
-    axi_tick();
-    watch_outputs();
-    // issue_op is undefined while rst_n is low and the partitions leave reset two cycles late.
-    for (int part = 0; part < 4; part++) begin
-      if (core_trusted && rst_n && now >= core_reset_release + 2 && issue_op[part][OP_VALID_BIT])
-        process_operation(part, issue_op[part]);
+    if (!port_phase_active) begin
+      core_reset_tick();
+      axi_tick();
+      watch_outputs();
+      // issue_op is undefined while rst_n is low and the partitions leave reset two cycles late.
+      for (int part = 0; part < 4; part++) begin
+        if (core_trusted && rst_n && now >= core_reset_release + 2 && issue_op[part][OP_VALID_BIT])
+          process_operation(part, issue_op[part]);
+      end
+      lanes_tick();
+      memory_tick();
+      l1_tick();
+      launch_tick();
     end
-    lanes_tick();
-    memory_tick();
-    l1_tick();
-    launch_tick();
     if (now > watchdog_limit) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
       finish_run();

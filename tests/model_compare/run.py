@@ -2,7 +2,6 @@
 import argparse
 import os
 import pathlib
-import random
 import re
 import shutil
 import signal
@@ -13,147 +12,15 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import isu_model  # noqa: E402
-import programs  # noqa: E402
-from programs import UNIT_FP32_A, UNIT_INTEGER, UNIT_LOAD_STORE, UNIT_SPECIAL, line_base  # noqa: E402
+from port_scenarios import SCENARIOS, WARPS, build_stimulus, plant, run_model  # noqa: E402
 
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_RAMS = ["fakeram_256x128", "fakeram_32x46"]
-WARPS = 12
 TRACE_LINE = re.compile(r"^T (\d+) (\w+)((?: [0-9a-fA-F]+)*)$")
 
 
 class CompareError(Exception):
     pass
-
-
-# PROGRAM
-def build_program():
-    program = programs.Program("model_compare", 1201)
-    rng = program.rng
-
-    program.at(line_base(0x3000))
-    program.label("straight", entry=True)
-    for _ in range(30):
-        program.op(stall=rng.choice((1, 1, 2, 3)), unit=rng.choice((0, 1, 2, 3, 4, 5, 7)),
-                   sources=tuple(rng.choice((None, 0, 1)) for _ in range(3)),
-                   yield_flag=int(rng.random() < 0.1))
-    program.exit()
-
-    program.at(line_base(0x3010))
-    program.label("loads", entry=True)
-    writer = programs.CodeWriter(program, var_share=0.45)
-    writer.block(24)
-    program.jump(program.address + 11)
-    program.at(program.address + 10)
-    writer.block(30)
-    program.exit(wait_mask=writer.flush_mask())
-
-    program.at(line_base(0x3030))
-    program.label("barrier", entry=True)
-    writer = programs.CodeWriter(program, var_share=0.3)
-    writer.block(10)
-    program.barrier(stall=1, wait_mask=writer.flush_mask())
-    writer.block(10)
-    program.exit(wait_mask=writer.flush_mask())
-
-    # Three lines of one L0 set, visited twice, so that lines are replaced and fetched again.
-    first = line_base(0x3040)
-    second = line_base(0x3060)
-    third = line_base(0x3080)
-    program.at(first)
-    program.label("conflict", entry=True)
-    writer = programs.CodeWriter(program, var_share=0.2)
-    writer.block(6)
-    program.jump(second)
-    program.at(second)
-    writer.block(6)
-    program.jump(third)
-    program.at(third)
-    writer.block(6)
-    program.jump(first + 7)
-    program.at(first + 7)
-    program.op(stall=1, unit=UNIT_INTEGER, sources=(0, None, None))
-    program.jump(second + 7)
-    program.at(second + 7)
-    program.op(stall=1, unit=UNIT_FP32_A, sources=(1, None, None))
-    program.exit(wait_mask=writer.flush_mask())
-
-    program.at(line_base(0x30A0))
-    program.label("queue", entry=True)
-    for index in range(40):
-        if index % 3 == 1:
-            program.op(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(0, 0, 0))
-        else:
-            program.op(stall=1, unit=rng.choice((UNIT_INTEGER, UNIT_SPECIAL)), sources=(rng.getrandbits(1), None, None))
-    program.exit()
-    return program
-
-
-# STIMULUS
-SCENARIOS = (
-    # name, seed, L1 latency, release latency, last cycle of the ideal L1 and idle lanes,
-    # longest exec_busy burst
-    ("steady", 7, 6, 9, 1500, 1),
-    ("tight", 11, 1, 3, 0, 1),
-    ("bursts", 23, 3, 12, 0, 12),
-)
-
-
-def build_stimulus(seed, l1_latency, release_latency, ideal_until, longest_busy):
-    program = build_program()
-    rng = random.Random(seed)
-    labels = dict(program.labels)
-    cycles = 4200
-    stimulus = {"cycles": cycles, "l1_latency": l1_latency, "release_latency": release_latency,
-                "image": program.images[0]}
-
-    plan = [(20, "straight", 1), (20, "straight", 4), (300, "loads", 16), (300, "barrier", 8),
-            (900, "conflict", 12), (1200, "queue", 8), (1500, "loads", 24), (1500, "barrier", 12),
-            (2100, "conflict", 20), (2100, "queue", 12), (2800, "loads", 16), (2800, "straight", 8),
-            (3000, "straight", 64), (3000, "barrier", 16), (3400, "conflict", 12), (3400, "queue", 4)]
-    stimulus["launches"] = [(cycle, isu_model.pack_launch(labels[name], count, tag))
-                            for tag, (cycle, name, count) in enumerate(plan, start=1)]
-
-    stimulus["axi"] = [(100, 0, 0x000, 0), (400, 1, 0x004, 0x1B), (460, 1, 0x004, 0x1F),
-                       (1000, 1, 0x004, 0x0F), (1400, 1, 0x004, 0x1F),
-                       (1700, 0, 0x040, 0), (1700, 0, 0x044, 0), (1700, 0, 0x048, 0), (1700, 0, 0x054, 0),
-                       (1700, 0, 0x008, 0), (1700, 0, 0x00C, 0), (1700, 0, 0x010, 0), (1700, 0, 0x080, 0),
-                       (1800, 1, 0x008, 0x3F), (1800, 0, 0x008, 0), (2598, 0, 0x040, 0),
-                       (2606, 0, 0x040, 0), (2606, 0, 0x010, 0), (3050, 1, 0x004, 0x15),
-                       (3060, 0, 0x004, 0), (3060, 0, 0x0C4, 0), (3060, 0, 0x014, 0),
-                       (3110, 0, 0x004, 0), (3110, 0, 0x008, 0), (3300, 0, 0x070, 0), (3300, 0, 0x044, 0),
-                       (3900, 0, 0x040, 0), (3900, 0, 0x050, 0), (3900, 0, 0x060, 0), (3900, 0, 0x070, 0)]
-
-    # Ideal L1 and idle lanes up to ideal_until, then a slow L1 and busy lanes. A core reset and
-    # an AXI4-Lite reset come later. Flag bit 4 asks for a fill beat with no request in flight.
-    flags = []
-    busy = []
-    injected = []
-    bursts = [[0] * 8 for _ in range(4)]        # cycles left of each unit's busy burst
-    for cycle in range(cycles):
-        rst_n = int(cycle >= 8 and not 2600 <= cycle < 2606)
-        aresetn = int(cycle >= 8 and not 3100 <= cycle < 3110)
-        if cycle < ideal_until:
-            ready, beat_ok, lanes = 1, 1, 0
-        else:
-            ready = int(rng.random() < 0.8)
-            beat_ok = int(rng.random() < 0.75)
-            lanes = 0
-            for part in range(4):
-                if rng.random() < 0.04:
-                    bursts[part][rng.randrange(8)] = rng.randint(1, longest_busy)
-                for unit in range(8):
-                    if bursts[part][unit]:
-                        bursts[part][unit] -= 1
-                        lanes |= 1 << (8 * part + unit)
-        stray = int(cycle in (1300, 2606, 3700))
-        flags.append((stray << 4) | (rst_n << 3) | (aresetn << 2) | (ready << 1) | beat_ok)
-        busy.append(lanes)
-        injected.append(0)
-    injected[600] = isu_model.pack_release(63, 1)
-    injected[601] = isu_model.pack_release(45, 2, 4)
-    stimulus.update(flags=flags, busy=busy, injected=injected)
-    return stimulus
 
 
 def write_stimulus(stimulus, path):
@@ -167,116 +34,6 @@ def write_stimulus(stimulus, path):
     for flag, lanes, event in zip(stimulus["flags"], stimulus["busy"], stimulus["injected"]):
         lines.append(f"pins {flag:x} {lanes:x} {event:x}")
     path.write_text("\n".join(lines) + "\n")
-
-
-# MODEL SIDE
-def run_model(stimulus, model):
-    """The bench's sources around the model, cycle by cycle, in the order that the bench uses."""
-    image = stimulus["image"]
-    launches = list(stimulus["launches"])
-    axi_ops = list(stimulus["axi"])
-    requests = []
-    beat = 0
-    releases = []
-    trace = []
-    owners = {}
-    last_ready = None
-    axi = {"aw": 0, "w": 0, "b": 0, "ar": 0, "r": 0, "awaddr": 0, "wdata": 0, "araddr": 0}
-
-    for now in range(stimulus["cycles"]):
-        flag = stimulus["flags"][now]
-        rst_n = (flag >> 3) & 1
-        inputs = {"rst_n": rst_n, "s_axi_aresetn": (flag >> 2) & 1, "fetch_req_ready": (flag >> 1) & 1,
-                  "s_axi_bready": 1, "s_axi_rready": 1, "s_axi_wstrb": 0xF}
-        for part in range(4):
-            inputs[f"exec_busy{part}"] = (stimulus["busy"][now] >> (8 * part)) & 0xFF
-        if not rst_n:
-            requests.clear()
-            beat = 0
-            releases.clear()
-        fill_valid = 0
-        if requests and requests[0][1] <= now and flag & 1:
-            fill_valid = 1
-            inputs["fill_data"] = isu_model.fill_beats(image, requests[0][0])[beat]
-        stray = int(bool(flag & 0x10 and not requests))
-        inputs["fill_valid"] = fill_valid | stray
-        if stray:
-            inputs["fill_data"] = 0
-            trace.append(f"T {now} stray 0")
-        if stimulus["injected"][now]:
-            releases.append((now, stimulus["injected"][now]))
-        event = 0
-        taken = 0
-        for entry in list(releases):
-            if taken == 2:
-                break
-            if entry[0] <= now:
-                event |= entry[1] << (12 * taken)
-                releases.remove(entry)
-                taken += 1
-        inputs["release_event"] = event
-        launch_valid = int(bool(rst_n and launches and launches[0][0] <= now))
-        inputs["launch_valid"] = launch_valid
-        inputs["launch_data"] = launches[0][1] if launch_valid else 0
-        inputs.update(s_axi_awvalid=axi["aw"], s_axi_awaddr=axi["awaddr"], s_axi_wvalid=axi["w"],
-                      s_axi_wdata=axi["wdata"], s_axi_arvalid=axi["ar"], s_axi_araddr=axi["araddr"])
-
-        owner = model.head[0] if getattr(model, "head", None) is not None else None
-        outputs = model.step(inputs)
-
-        if outputs["launch_ready"] != last_ready:
-            trace.append(f"T {now} launch_ready {outputs['launch_ready']}")
-        last_ready = outputs["launch_ready"]
-        if launch_valid and outputs["launch_ready"]:
-            trace.append(f"T {now} launch {launches[0][1]:016x}")
-            launches.pop(0)
-        if outputs["fetch_req_valid"]:
-            ready = inputs["fetch_req_ready"]
-            trace.append(f"T {now} fetch {outputs['fetch_req_addr']:012x} {ready}")
-            if ready:
-                requests.append((outputs["fetch_req_addr"], now + stimulus["l1_latency"]))
-                owners[now] = owner
-        if fill_valid:
-            trace.append(f"T {now} fill {requests[0][0]:016x} {beat}")
-            beat += 1
-            if beat == 4:
-                beat = 0
-                requests.pop(0)
-        if event:
-            trace.append(f"T {now} release {event:06x}")
-        for part in range(4):
-            value = outputs[f"issue_op{part}"]
-            if rst_n and (value >> 139) & 1:
-                trace.append(f"T {now} issue{part} {value:035x}")
-                barrier = (value >> 5) & 7
-                if barrier < 6:
-                    warp = ((value >> 135) & 0xF) * 4 + part
-                    releases.append((now + stimulus["release_latency"] + ((value >> 96) & 3),
-                                     isu_model.pack_release(warp, barrier)))
-
-        if outputs["axi_phase"] and inputs["s_axi_aresetn"]:
-            if axi["aw"] and outputs["s_axi_awready"]:
-                trace.append(f"T {now} aw {axi['awaddr']:03x}")
-                axi["aw"] = 0
-            if axi["w"] and outputs["s_axi_wready"]:
-                trace.append(f"T {now} w {axi['wdata']:08x}")
-                axi["w"] = 0
-            if outputs["s_axi_bvalid"]:
-                trace.append(f"T {now} b {outputs['s_axi_bresp']}")
-                axi["b"] = 0
-            if axi["ar"] and outputs["s_axi_arready"]:
-                trace.append(f"T {now} ar {axi['araddr']:03x}")
-                axi["ar"] = 0
-            if outputs["s_axi_rvalid"]:
-                trace.append(f"T {now} r {outputs['s_axi_rdata']:08x} {outputs['s_axi_rresp']}")
-                axi["r"] = 0
-            if not any(axi[key] for key in ("aw", "w", "b", "ar", "r")) and axi_ops and axi_ops[0][0] <= now:
-                _, write, address, data = axi_ops.pop(0)
-                if write:
-                    axi.update(aw=1, w=1, b=1, awaddr=address, wdata=data)
-                else:
-                    axi.update(ar=1, r=1, araddr=address)
-    return trace, owners
 
 
 # RTL SIDE
@@ -434,19 +191,6 @@ def refetch_errors(events, owners):
                                   f"and again in cycle {cycle}")
             last_request[key] = cycle
     return errors
-
-
-def plant(model):
-    # Bad case: launch_ready one cycle late at the model's port.
-    original = model.step
-    held = {"launch_ready": 0}
-
-    def late(inputs):
-        outputs = original(inputs)
-        held["launch_ready"], outputs["launch_ready"] = outputs["launch_ready"], held["launch_ready"]
-        return outputs
-
-    model.step = late
 
 
 def run_scenario(name, seed, l1_latency, release_latency, ideal_until, longest_busy, binary, out_dir,
