@@ -76,10 +76,6 @@
     memory_hold_slots = '0;
     port_log_on = 1'b0;
     port_phase_active = 1'b0;
-    for (int part = 0; part < 4; part++) begin
-      miss_reset_run[part] = 0;
-      miss_hold_armed[part] = 1'b0;
-    end
     memory_fixed_min = 2;
     memory_fixed_max = 8;
     memory_var_min = 10;

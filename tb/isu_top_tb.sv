@@ -106,7 +106,6 @@ module isu_top_tb;
   `include "isu_tb_launch.svh"
   `include "isu_tb_axi.svh"
   `include "isu_tb_ports.svh"
-  `include "isu_tb_partition_pins.svh"
   `include "isu_tb_tests.svh"
 
   // CYCLE
