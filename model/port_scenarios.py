@@ -308,13 +308,14 @@ def build_slot_free_program():
         "after_other": [dict(stall=1, unit=UNIT_INTEGER, sources=(1, None, None))],
         "idle": [dict(stall=6, unit=UNIT_FP64, sources=(0, 1, None), rd_barrier=2)],
     }
-    # A store tail puts the store in queue entry 0 to 3. Loads that read three sources of bank 0 wait
-    # for their bank, so all but the first of a group enter the queue and move its head on.
+    # A store tail puts the store alone in queue entry 0 to 3. Loads that read three sources of bank 0
+    # wait for their bank, so all but the first of a group enter the queue and move its head on, and they
+    # have left before the store comes.
     load = dict(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(0, 0, 0))
     store = dict(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(0, 1, None))
     pause = dict(stall=12, unit=UNIT_FP32_B, sources=(None, 1, None))
-    for entry, (before, ahead) in enumerate(((0, 0), (2, 0), (3, 0), (3, 2))):
-        tails[f"store_e{entry}"] = [load] * before + [pause] * bool(before) + [load] * ahead + [store]
+    for entry in range(4):
+        tails[f"store_e{entry}"] = [load] * (entry + 1) * bool(entry) + [pause] * bool(entry) + [store]
 
     # Each tail fills one line of its own, so that no fetch miss falls between its instructions.
     line = 0x3202
