@@ -170,9 +170,9 @@ now looks for four operations in a row instead of ten, since one warp alone
 issues at most four in five cycles, and the queue hold test takes the select
 cycles of the new fetch timing.
 
-``python3 model/gen_vectors.py --out build/model_compare/vectors`` writes 36
-files identical to ``tb/vectors``, since the vectors come from the model's
-functional trace only.
+``python3 model/gen_vectors.py --out build/model_compare/vectors`` wrote 36
+files identical to ``tb/vectors`` at this point, since those vectors come from
+the model's functional trace only.
 
 Not compared
 ------------
@@ -194,3 +194,46 @@ The model now shares the RTL's register structure in the spine and the fetch
 front end, so in those parts the compare checks the RTL against the contract
 only through the delays now written into the contract, and no longer against an
 independent reading of it.
+
+In the main bench
+-----------------
+
+The compare now also runs inside the main bench, at the end of its var_queue
+run, so that the sign-off's bench, coverage and mutant checks see it. The
+program, stimulus and model side of the runner moved to
+``model/port_scenarios.py``, which ``run.py`` imports, and
+``model/gen_vectors.py`` writes each scenario's stimulus and expected port
+events to ``tb/vectors/port_<scenario>_{setup,pins,events}.hex``. The bench
+drives the ports from those files with sources that behave as
+``compare_tb.sv``'s and stops the run at the first cycle whose events differ,
+naming both sides' events. Two scenarios are compared:
+
+* bursts, as above (4,200 cycles, 8,604 events);
+* slot_free (28,800 cycles, 15,850 events), 144 rounds that each start from a
+  core reset. Parked warps take 47 warp slots, a block of one warp takes the
+  last one and exits, and a launch of one warp waits for exactly that slot.
+  The first 96 rounds take every local warp of every partition twice, with a
+  fixed-latency, queued-load, store, exit-after-another-warp or idle tail, and
+  the last 48 put a store with no barrier, alone, in each of the four queue
+  entries for each local warp of partition 0.
+
+The generator checks each slot_free round on the model: no other slot is
+freed before the waiting launch is taken, the launch is taken 4 cycles after
+the target's done in every round, and a model whose partition reports its
+dones one cycle late takes the launch exactly one cycle later in that
+partition's rounds and no later in the others. Only 2 of the 19 rounds meant
+to exit right after another warp's select found a start that does so. The
+other 17 keep the busy neighbours and end with the fixed-latency tail.
+
+The vectors of both scenarios take 520 KB. Their 33,000 cycles add
+about 2 s to the main bench. ``make model-compare`` still runs the three
+4,200-cycle scenarios through ``compare_tb.sv`` and does not run slot_free,
+which the main bench covers. The scripted sources exist twice, in
+``compare_tb.sv`` and in ``tb/isu_tb_ports.svh``.
+
+``compare_tb.sv`` also checks the hold rule of ``miss_addr`` and
+``miss_prefetch`` at the four partitions' pins (Plainview-ISU interface,
+Partition ports) and fails the compare on a change without ``miss_valid``. It
+is the only bench of the project that may reach inside ``dut``, because the
+sign-off refuses a main bench that does and builds its mutants from a
+flattened design.

@@ -338,3 +338,108 @@ Survivors left:
 Gate-level simulation was not run, nor at the partition any check but mutants.
 The local builds used ``-O0`` and did not enable Verilator's assertions. The
 second bench was not changed.
+
+Exact port compare in the main bench, and the miss-address hold
+---------------------------------------------------------------
+
+The exact compare with the reference model ran only in ``make model-compare``,
+outside the main bench, so the sign-off's mutants never met it. Partition
+mutants such as 105 and 111 of earlier draws move the cycle in which one warp
+slot is freed by a cycle or two. The contract rules that the main bench checks do not fix that
+cycle, but the model does. We moved the compare into the main bench, at the
+end of the var_queue run (Port compare of the reference model, In the main
+bench). It replays the bursts scenario and a new slot_free scenario of 144
+rounds. In each round 47 parked warps hold every slot but one, the target warp
+is the last of its block and exits, and a launch of one warp waits for that
+slot, so a slot freed a cycle early or late moves ``launch_ready`` and the
+launch transfer.
+
+Each faulty copy was built in a local Verilator build with the sign-off's
+options (the two queue copies at ``-O0``), and the same build passes on the
+RTL as committed. A fault is limited to partition 0 by a bit set in an initial
+block from ``$sformatf("%m")``. The copies are not committed.
+
+================================================ ============= ===============================================
+Faulty copy                                      Run           Result
+================================================ ============= ===============================================
+Read window stage 1 counted with window_valid    var_queue     bursts matches in all 4,200 cycles, slot_free
+inverted for local warp 1 (``isu_allocate.sv``,                fails in cycle 928 (round of partition 0, local
+pipe_busy loop), partition 0                                   warp 1): "the RTL gives launch_ready 1; launch
+                                                               2600000000019003, the model gives nothing"
+Queue entry 2 left out of the slot-free test for var_queue     bursts matches, slot_free fails in cycle 22911
+local warp 4 (as 105), partition 0                             (store round of local warp 4, entry 2): "the
+                                                               RTL gives launch_ready 1; launch
+                                                               8e00000000019003, the model gives nothing"
+Queue entry 3 left out of the slot-free test for var_queue     bursts matches, slot_free fails in cycle 27083
+local warp 9, partition 0                                      (store round of local warp 9, entry 3)
+The same, with the first slot_free vectors       var_queue     passes
+``launch_ready`` one cycle late (as the bad      var_queue     fails in cycle 22 of bursts: "the RTL gives
+case of model-compare, ``isu_warp_launch.sv``)                 nothing, the model gives launch_ready 1; launch
+                                                               200000000018000"
+``miss_addr`` loaded in every cycle (as 110),    model-compare fails in the first scenario: "partition 0 in
+partition 0                                                    cycle 34: miss_addr 000000003000 to
+                                                               000000003001, miss_prefetch 0 to 0 without
+                                                               miss_valid"
+================================================ ============= ===============================================
+
+In the first slot_free vectors the store of the entry 3 tail shared the queue
+with a load of its own warp, which kept the warp busy until both had left. The
+entry 3 copy passed, so every store tail now leaves its store alone in the
+queue, and the vectors were written again. Only 2 of the 19 rounds meant to
+end with an exit right after another warp's select found a start that does
+so, and the other 17 end with the fixed-latency tail.
+
+Partition mutant 110 (``isu_miss_unit.sv`` line 261, ``miss_addr`` loaded in
+every cycle) survived because the contract fixed no value of the partition's
+``miss_addr`` without ``miss_valid``. The RTL already held ``miss_addr`` and
+``miss_prefetch`` between requests and reset them to 0. We wrote that rule
+into the contract (Plainview-ISU interface, Partition ports) after the mutant
+had shown the contract silent, and added a check of it at the four
+partitions' pins. The sign-off's design check refused the check in the main
+bench::
+
+  FAIL  design       13 of 14 items passed, 10 s
+          fail bench/inside: 16 places where the bench reaches inside the design: tb/isu_tb_partition_pins.svh:30 dut.u_subcore0, ...
+
+In the second bench the check passed the bench runs, but the mutants check
+could not build that bench, because it simulates the design as Yosys reads
+it, flattened::
+
+  ERROR mutants      0 of 1 items passed, 370 s
+          error run: the bench does not build: %Error: tb/extra/isu_extra_tb.sv:411:28: Can't find definition of 'u_subcore0' in dotted scope/variable: 'dut.u_subcore0'
+
+No bench that the sign-off builds can therefore hold the check. It now stands
+in the compare bench (``tests/model_compare/compare_tb.sv``), which ``make
+model-compare`` builds from the RTL as written, in CI. Mutant 110 stays a
+survivor, and the rule is checked outside the mutant bars.
+
+``signoff run signoff/isu_top.toml --only lock,design,bench,coverage,mutants
+-j 3 --out build/signoff/top_function`` and ``signoff run
+signoff/isu_subcore.toml --only mutants -j 3 --out
+build/signoff/subcore_mutants``, on the final vectors:
+
+========================================= ============ ============ ============== ==============
+Run                                       All, main    All, both    Control, main  Control, both
+                                          bench alone  benches      bench alone    benches
+========================================= ============ ============ ============== ==============
+Partition, before (above)                 29 of 30     29 of 30     16 of 20       16 of 20
+Partition, with the port compare          29 of 30     29 of 30     16 of 20       16 of 20
+Top, before (above)                       30 of 30     30 of 30     19 of 20       19 of 20
+Top, with the port compare                30 of 30     30 of 30     19 of 20       19 of 20
+========================================= ============ ============ ============== ==============
+
+The figures did not change. The partition survivors are 2, 91, 92, 101 and
+110 as before, and 111 is again not drawn because the proof of 91 did not
+finish, so the read-window and queue faults above are shown by the faulty
+copies only. The only top survivor is 101, ``next_line_held`` of partition 3,
+as before. At the top, lock, design, bench and coverage pass (lines 99.8%,
+branches 99.8%), and ``bench_issue_per_kcycle`` stays at 950. The twelve runs
+of the main bench take 8.2 s of simulation in the sign-off's build, against
+5.9 s in a run of design and bench on the commit before this work. The
+var_queue run grows from 0.2 s to about 1.5 to 2.4 s, and the rest of the
+spread comes from the load on the machine. An earlier pair of runs on the
+first slot_free vectors gave the same mutant and coverage figures and 6.7 s.
+
+Gate-level simulation and the sign-off's other groups were not run. The
+second bench was not changed. The port compare covers ``WARPS`` = 12 only,
+like the vectors.
