@@ -345,8 +345,8 @@ Exact port compare in the main bench, and the miss-address hold
 The exact compare with the reference model ran only in ``make model-compare``,
 outside the main bench, so the sign-off's mutants never met it. Partition
 mutants such as 105 and 111 of earlier draws move the cycle in which one warp
-slot is freed by a cycle or two. The contract rules that the main bench checks do not fix that
-cycle, but the model does. We moved the compare into the main bench, at the
+slot is freed by a cycle or two. The contract rules that the main bench checks
+do not fix that cycle, but the model does. We moved the compare into the main bench, at the
 end of the var_queue run (Port compare of the reference model, In the main
 bench). It replays the bursts scenario and a new slot_free scenario of 144
 rounds. In each round 47 parked warps hold every slot but one, the target warp
@@ -401,8 +401,8 @@ bench::
   FAIL  design       13 of 14 items passed, 10 s
           fail bench/inside: 16 places where the bench reaches inside the design: tb/isu_tb_partition_pins.svh:30 dut.u_subcore0, ...
 
-In the second bench the check passed the bench runs, but the mutants check
-could not build that bench, because it simulates the design as Yosys reads
+In the second bench the check passed its three runs in a local build, but the
+mutants check could not build that bench, because it simulates the design as Yosys reads
 it, flattened::
 
   ERROR mutants      0 of 1 items passed, 370 s
@@ -436,7 +436,7 @@ as before. At the top, lock, design, bench and coverage pass (lines 99.8%,
 branches 99.8%), and ``bench_issue_per_kcycle`` stays at 950. The twelve runs
 of the main bench take 8.2 s of simulation in the sign-off's build, against
 5.9 s in a run of design and bench on the commit before this work. The
-var_queue run grows from 0.2 s to about 1.5 to 2.4 s, and the rest of the
+var_queue run grows from 0.2 s to 1.5 to 2.6 s, and the rest of the
 spread comes from the load on the machine. An earlier pair of runs on the
 first slot_free vectors gave the same mutant and coverage figures and 6.7 s.
 
