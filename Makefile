@@ -110,7 +110,7 @@ subcore-views:
 	ls -l $(SUBCORE_VIEWS)
 
 subcore-signoff:
-	signoff run signoff/isu_subcore.toml -j 8 --out build/signoff/isu_subcore_pass
+	signoff run signoff/isu_subcore.toml --release -j 8 --out build/signoff/isu_subcore_pass
 
 subcore-check:
 	$(OPENROAD_PYTHON) tests/check_floorplan.py build/isu_subcore/placed.odb flow/isu_subcore/config.mk

@@ -134,7 +134,7 @@ top-bumps:
 	  BUMP_ROW_PITCH=$(BUMP_ROW_PITCH) BUMP_PAD=$(BUMP_PAD) openroad -exit flow/isu_top/bumps.tcl
 
 top-signoff:
-	signoff run signoff/isu_top.toml -j 8 --out build/signoff/isu_top
+	signoff run signoff/isu_top.toml --release -j 8 --out build/signoff/isu_top
 
 # PICTURES
 TOP_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit $(CURDIR)/flow/isu_top/picture.tcl
