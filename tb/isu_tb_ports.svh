@@ -176,9 +176,18 @@
   // the port is released a fixed latency later, and the master moves only at axi_clk edges.
   function automatic logic [255:0] port_beat(longint line, int number);
     longint address;
+    logic [127:0] low;
+    logic [127:0] high;
+    // A conditional reads both of its arms in the simulator, and a read of a missing key adds it, with a
+    // random value under random initialisation, so each key is read only after exists().
     address = line * 8 + 2 * number;
-    return {port_image.exists(address + 1) ? port_image[address + 1] : 128'h0,
-            port_image.exists(address) ? port_image[address] : 128'h0};
+    low = '0;
+    high = '0;
+    if (port_image.exists(address))
+      low = port_image[address];
+    if (port_image.exists(address + 1))
+      high = port_image[address + 1];
+    return {high, low};
   endfunction
 
   task automatic port_drive_idle();

@@ -892,8 +892,12 @@
     launch(2, warp_capacity, 11);
     wait_done(6000);
     wait_quiet(50, 1000);
-    foreach (request_log[index])
-      requests[request_log[index]] = requests.exists(request_log[index]) ? requests[request_log[index]] + 1 : 1;
+    foreach (request_log[index]) begin
+      if (requests.exists(request_log[index]))
+        requests[request_log[index]] += 1;
+      else
+        requests[request_log[index]] = 1;
+    end
     foreach (requests[line])
       if (requests[line] > 4)
         fail($sformatf("cache reuse: line %h requested %0d times by four partitions, with no line of its set replaced",
@@ -1269,6 +1273,7 @@
   // warp exits to leave local warp 0 to the youngest.
   task automatic both_buffers_busy();
     longint first_line;
+    longint first_done;
     longint paused_line;
     longint third_line;
     longint limit;
@@ -1318,9 +1323,12 @@
       launch(68 + 2 * round, 4, 76);
       while (count_requests(third_line) < 4) begin
         if (line_done_cycle.exists(paused_line)) begin
+          first_done = NEVER;
+          if (line_done_cycle.exists(first_line))
+            first_done = line_done_cycle[first_line];
           fail($sformatf("both buffers busy, round %0d: only %0d partitions requested line %h before the paused line %h ended, although the first line %h ended in cycle %0d",
                          round, count_requests(third_line), third_line, paused_line, first_line,
-                         line_done_cycle.exists(first_line) ? line_done_cycle[first_line] : NEVER));
+                         first_done));
           break;
         end
         if (now > limit) begin

@@ -210,7 +210,10 @@ module isu_extra_tb;
 
     if (!first_seen.exists((longint'(part) << 56) | address))
       first_seen[(longint'(part) << 56) | address] = now;
-    seen_count[address] = seen_count.exists(address) ? seen_count[address] + 1 : 1;
+    if (seen_count.exists(address))
+      seen_count[address] += 1;
+    else
+      seen_count[address] = 1;
     if (address == watched_address)
       seen_order[part].push_back(warp);
   endfunction
@@ -254,7 +257,10 @@ module isu_extra_tb;
       request.beats = 0;
       l1_queue.push_back(request);
       requests_total++;
-      requests_of[request.line] = requests_of.exists(request.line) ? requests_of[request.line] + 1 : 1;
+      if (requests_of.exists(request.line))
+        requests_of[request.line] += 1;
+      else
+        requests_of[request.line] = 1;
       if (verbose)
         $display("note: cycle %0d: request for line %h", now, request.line);
       // Four partitions, each with its own L0, need a line once each while it stays cached.

@@ -175,8 +175,12 @@ module compare_tb;
   function automatic logic [255:0] beat_data(longint line, int number);
     logic [127:0] low;
     logic [127:0] high;
-    low = image.exists(line * 8 + 2 * number) ? image[line * 8 + 2 * number] : '0;
-    high = image.exists(line * 8 + 2 * number + 1) ? image[line * 8 + 2 * number + 1] : '0;
+    low = '0;
+    high = '0;
+    if (image.exists(line * 8 + 2 * number))
+      low = image[line * 8 + 2 * number];
+    if (image.exists(line * 8 + 2 * number + 1))
+      high = image[line * 8 + 2 * number + 1];
     return {high, low};
   endfunction
 
