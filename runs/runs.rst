@@ -27,6 +27,7 @@ r11   sign-off on r10's layout     +32.6     0         +7.6         0          0
 r12   sign-off, SIGNOFF PASS       +32.6     0         +7.6         0          0     6,372 cells
 r13   sign-off, RTL dff8973, PASS  +32.6     0         +7.6         0          0     6,372 cells
 r14   clean rebuild, ECO, PASS     +23.1     0         +9.2         0          0     6,383 cells
+r15   repeat of r14, release PASS  +23.1     0         +9.2         0          0     6,383 cells
 ===== ============================ ========= ========= ============ ========== ===== ==================
 
 Records:
@@ -45,6 +46,7 @@ Records:
 * ``r12_subcore_signoff_pass.rst``: the whole run on r10's layout with the pending list emptied, and its verdict.
 * ``r13_subcore_signoff_assertions.rst``: the whole run again after the assertion-only RTL change.
 * ``r14_clean_rebuild.rst``: the partition rebuilt from a clean checkout, its one-endpoint miss, the ECO stage that closes it, and its passing whole run.
+* ``r15_repeat_and_release.rst``: ``make signoff`` repeated in one go from a clean checkout, with every database equal to r14's and isu_top r08's, the bench fault that the first release run found, and the release runs of both levels (isu_top r09).
 
 The placement picture is ``isu_subcore_placed.png`` (``make subcore-picture``), and the
 routed layout of r14 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).
@@ -69,6 +71,7 @@ isu_top r05  denser grid, sign-off, ECO       +63.9     0         +2.0 shift   0
 isu_top r06  sign-off after the ECO           +63.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
 isu_top r07  whole sign-off, SIGNOFF PASS     +63.9     0         +2.0 shift   0          0     2,446 (18,351 cells)
 isu_top r08  rebuilt on r14, SIGNOFF PASS     +39.2     0         +10.7 shift  0          0     2,435 (18,163 cells)
+isu_top r09  r08 again, release PASS          +39.2     0         +10.7 shift  0          0     2,435 (18,163 cells)
 ============ ================================ ========= ========= ============ ========== ===== ==================
 
 From r03 the partitions are views written from a routed partition, r08's in

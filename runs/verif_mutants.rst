@@ -443,3 +443,12 @@ first slot_free vectors gave the same mutant and coverage figures and 6.7 s.
 Gate-level simulation and the sign-off's other groups were not run. The
 second bench was not changed. The port compare covers ``WARPS`` = 12 only,
 like the vectors.
+
+The first whole sign-off of the partition with the port compare (run r15)
+failed gate-level simulation in var_queue from random starts 1 and 2. The
+bench read its program image as ``exists(address) ? image[address] : 0``,
+and the simulator reads both arms of such a conditional and adds a missing
+key with a random value under random initialisation, so a fill beat carried a
+random word where the program has none. The bench now reads every associative
+array only after ``exists()`` (``0a2487e``). The run record r15 gives the
+trace and the release runs that followed.

@@ -10,12 +10,15 @@ instruction cache, buffers four instructions per warp and issues one warp
 instruction per cycle. Dependencies come from control fields that the compiler
 sets in every instruction, with no hardware scoreboard.
 
-Both levels are **signed off**, on layouts that `make signoff` rebuilt from a
-clean checkout. The partition `isu_subcore`, finished by a scripted ECO round,
-passes its whole sign-off run (run r14, `SIGNOFF PASS isu_subcore`, 28
-checks), and the top `isu_top`, routed to GDS with the partition's hand-off
-views and finished by two scripted ECO rounds, passes its whole run (isu_top
-r08, `SIGNOFF PASS isu_top`, 29 checks, the partition's run r14 among them).
+Both levels are **signed off**, on layouts that `make signoff` rebuilds from a
+clean checkout. One uninterrupted run of `make signoff` in a clean clone
+rebuilt every database of both levels bit for bit and passed every step (run
+r15). The partition `isu_subcore`, finished by a scripted ECO round, passes
+its whole sign-off run with the release bars (r15, `SIGNOFF PASS isu_subcore`,
+28 checks), and the top `isu_top`, routed to GDS with the partition's hand-off
+views and finished by two scripted ECO rounds, passes its whole run with the
+release bars (isu_top r09, `SIGNOFF PASS isu_top`, 30 checks, the partition's
+run r15 among them).
 The earlier layouts r10 and isu_top r05, signed off by runs r13 and isu_top
 r07, were built from a synthesis of the RTL before its last, assertion-only
 change and cannot be rebuilt from the committed files (run r14).
@@ -25,32 +28,34 @@ change and cannot be rebuilt from the committed files (run r14).
 ## Targets and results
 
 Figures come from the runs named in the last column, made on commits up to
-`f8dd7d3`. Run names refer to the records under `runs/` (r01 to r14 for the
-partition, isu_top r01 to r08 for the top, f01 to f09 for flat timing).
+`0a2487e`. Run names refer to the records under `runs/` (r01 to r15 for the
+partition, isu_top r01 to r09 for the top, f01 to f09 for flat timing). The
+layouts of r14 and isu_top r08 are those that r15 rebuilt bit for bit, so
+their layout figures stand for r15 and isu_top r09 as well.
 Figures that pass through the memories rest on their typical-only Liberty
 views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Issue rate, workload (per partition per 1,000 cycles) | at least 950 | 950 | isu_top r08 (bench run `workload`) |
-| Bench runs on the RTL | all pass | 12 of 12, and 3 of 3 in the second bench | isu_top r08 |
-| Line and branch coverage | 90% | 99.8% lines, 99.8% branches | isu_top r08 |
-| Model against RTL at the ports of `isu_top`, cycle by cycle | no mismatch | 0 of 3 x 4,200 cycles differ | `runs/model_compare.rst` |
-| Mutants caught at the top, main bench alone (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | `runs/verif_mutants.rst` |
-| Mutants caught at the partition (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 16 of 20 | r14 |
-| Partition cells at synthesis, `WARPS` = 12 | planned 24,000, at most 72,000 | 42,923 | r14 |
+| Issue rate, workload (per partition per 1,000 cycles) | at least 950 | 950 | isu_top r09 (bench run `workload`) |
+| Bench runs on the RTL, and on both netlists from four starts | all pass | 12 of 12, and 3 of 3 in the second bench; gate level 24 of 24 at each level | isu_top r09, r15 |
+| Line and branch coverage | 90% | 99.8% lines, 99.8% branches | isu_top r09 |
+| Model against RTL at the ports of `isu_top`, cycle by cycle | no mismatch | 0 of 3 x 4,200 cycles differ; in the main bench, 4,200 and 28,800 cycles match | `runs/model_compare.rst`, isu_top r09 |
+| Mutants caught at the top, main bench alone (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | isu_top r09 |
+| Mutants caught at the partition (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 16 of 20 | r15 |
+| Partition cells at synthesis, `WARPS` = 12 | planned 24,000, at most 72,000 | 42,923 | r14, r15 |
 | Spine cells at synthesis | planned 14,000 | 14,033 | isu_top r01 |
 | Partition outline | about 1.5:1, 53% at synthesis | 159.894 x 106.92 um die, 1.50:1, 52.93% | `runs/targets.rst` |
-| Partition setup / hold, extracted, both modes, SS, TT, FF | 0 ps | +23.1 ps / +9.2 ps | r14 |
-| Partition DRC, LVS, router markers, electrical | clean | pass | r14 |
-| Partition IR drop | 0.5% | 0.32% VDD, 0.30% VSS | r14 |
-| Partition power, workload, TT (estimate) | | 48.4 mW | r14 |
+| Partition setup / hold, extracted, both modes, SS, TT, FF | 0 ps | +23.1 ps / +9.2 ps | r14, r15 |
+| Partition DRC, LVS, router markers, electrical | clean | pass | r14, r15 |
+| Partition IR drop | 0.5% | 0.32% VDD, 0.30% VSS | r14, r15 |
+| Partition power, workload, TT (estimate) | | 48.4 mW | r14, r15 |
 | Partition clock latency from its pin / skew, SS | 280 ps budget | 217.7 ps mean / 30.3 ps | r14 (routed report) |
-| Top setup / hold, sign-off, func, SS, TT, FF | 0 ps | +39.2 ps / +10.9 ps | isu_top r08 |
-| Top setup / hold, sign-off, shift | 0 ps | +100.6 ps / +10.7 ps | isu_top r08 |
-| Top global route overflow / router markers | 0 / 0 | 0 / 0 | isu_top r08 |
-| Top DRC, LVS | clean | pass (185 of 924 windows, as sign-off draws them) | isu_top r08 |
-| Top IR drop, fed at 182 bumps on M9 | 1.5% | 1.05% VDD, 1.32% VSS | isu_top r08, `runs/targets.rst` |
+| Top setup / hold, sign-off, func, SS, TT, FF | 0 ps | +39.2 ps / +10.9 ps | isu_top r08, r09 |
+| Top setup / hold, sign-off, shift | 0 ps | +100.6 ps / +10.7 ps | isu_top r08, r09 |
+| Top global route overflow / router markers | 0 / 0 | 0 / 0 | isu_top r08, r09 |
+| Top DRC, LVS | clean | pass (185 of 924 windows, as sign-off draws them) | isu_top r08, r09 |
+| Top IR drop, fed at 182 bumps on M9 | 1.5% | 1.05% VDD, 1.32% VSS | isu_top r08, r09, `runs/targets.rst` |
 | IR drop of both levels together | 2% | 1.37% VDD, 1.62% VSS | `runs/targets.rst` |
 | Channel between partitions of a row | at most 10 um | 0.378 um | `runs/targets.rst` |
 | Spine height | about 60 um | 61.56 um | isu_top r02 |
@@ -75,7 +80,7 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make model` | The reference model's own tests |
 | `make model-compare`, `make model-compare-bad` | The model against the RTL, cycle by cycle at the ports of `isu_top`, and a planted model fault that must be caught |
-| `make signoff` | Both levels from the RTL to GDS with their ECO rounds, the whole sign-off of each, flat timing, the `scan_en` timing, the target checks with their planted faults and the scan flush (about four and a half hours on eight threads, outside CI) |
+| `make signoff` | Both levels from the RTL to GDS with their ECO rounds, the whole sign-off of each with the release bars, flat timing, the `scan_en` timing, the target checks with their planted faults and the scan flush (about four and a half hours on eight threads, outside CI) |
 | `make subcore-place` ... `subcore-final`, `subcore-eco`, `subcore-views`, `subcore-signoff` | The partition by stage, its repair round on the routed database, its hand-off views (one corner a session) and its whole sign-off |
 | `make top-place` ... `top-final`, `top-eco`, `top-signoff` | The top by stage, with the partition's views; `top-eco` runs a functional and a shift-mode repair round |
 | `make flat-sta`, `make target-checks`, `make target-checks-bad` | Flat timing across both levels, the targets that `signoff` does not measure, and their planted faults |
@@ -134,9 +139,15 @@ Beyond that list, these are known and open:
   each held variable-latency operation still costs follow from the queue's
   drain rule (design review S1).
 - Survivors: at the top, mutant 101 (`next_line_held`), which no input
-  reaches. At the partition, mutants 2, 91, 92, 101 and 110, and 111 in draws
-  where the prover settles 91 (`runs/verif_mutants.rst`), each with its
-  reason there. None has a better test yet.
+  reaches. At the partition, mutants 2 and 91 (equivalent, but the sign-off's
+  proofs do not finish), 92 and 101 (no input reaches them) and 110
+  (`miss_addr` loaded in every cycle). The contract now fixes `miss_addr`
+  between requests, but no bench that the sign-off builds can see the
+  partition's pins, so that rule is checked only by the compare bench of
+  `make model-compare`, outside the mutant figures. Mutant 111 and the
+  queue-entry faults of earlier draws are caught by the port compare in the
+  main bench on hand-made faulty copies, but were not drawn again
+  (`runs/verif_mutants.rst`).
 - One warp alone issues at most four instructions in five cycles, because its
   buffer entries are counted from fetch select until the cycle after select.
 - The partition maps to 42,923 cells at `WARPS` = 12 against the plan's
@@ -151,8 +162,8 @@ Beyond that list, these are known and open:
   RTL's register stages, whose delays the contract did not fix before and now
   states, so in those parts the compare checks those delays rather than an
   independent reading. `WARPS` other than 12, AXI4-Lite back-pressure and
-  overlapping transfers, and the scan ports are not compared. The bench checks
-  the contract's rules and the model's vectors, not the compare's traces.
-- The stages of `make signoff` before the partition's ECO ran at `d261b4d` and
-  the later ones after the commits that add the ECO rounds, in the same clean
-  clone. No second clean build has tested that the flow repeats exactly.
+  overlapping transfers, and the scan ports are not compared. The main bench
+  replays two of these compares from the model's vectors (the bursts scenario
+  and a 28,800-cycle slot-free scenario, at the end of its var_queue run). Its
+  scripted sources repeat those of the compare bench in SystemVerilog.
+- `make signoff` was shown to repeat exactly at eight threads only (r15).
