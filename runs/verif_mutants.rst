@@ -452,3 +452,87 @@ key with a random value under random initialisation, so a fill beat carried a
 random word where the program has none. The bench now reads every associative
 array only after ``exists()`` (``0a2487e``). The run record r15 gives the
 trace and the release runs that followed.
+
+Partition bench at its own pins
+-------------------------------
+
+Partition mutant 110 (``isu_miss_unit.sv`` line 261, ``miss_addr`` loaded in
+every cycle) survived because no bench that the sign-off builds saw the
+partition's pins. We added a third bench, ``tb/part/isu_subcore_tb.sv``, which
+instantiates ``isu_subcore`` alone as ``dut`` and plays the spine, the L1 and
+the lanes at its pins. It stands in ``signoff/isu_subcore.toml`` as a second
+``[[extra_bench]]`` with three runs:
+
+* traffic, with prefetch enabled;
+* busy, with ``exec_busy`` and ``issue_enable`` toggled at random;
+* no_prefetch, with ``prefetch_enable`` low.
+
+In each run 120 blocks of one to three warps run six small programs. These
+cross line boundaries, jump forward and back, start in the middle of a line,
+take four lines of L0 set 0 in turn, and wait at block barriers. The L1 answers
+every request with four beats, in request order, from 1 to 6 cycles after it,
+with idle cycles between beats. The release events of write barriers arrive
+1 to 16 cycles after their operation, sometimes two in one cycle or two
+releases in one event. A core reset cuts in when half the blocks have been
+launched, and a start is offered in the first cycle with ``rst_n`` high after
+each reset. Every operation is of fixed latency, so program order and
+``stat_issue`` two cycles before the port are exact.
+
+The checks are rules of the contract (Plainview-ISU interface, Partition
+ports and Partition behaviour):
+
+* ``miss_addr`` and ``miss_prefetch`` hold in every cycle without
+  ``miss_valid``, and are 0 in the first cycle after each reset;
+* no more than two requests are outstanding, and no line is requested while its
+  fill is outstanding or again before another line of its set has been
+  requested. A prefetch follows a demand request for the line before it by
+  three cycles, and comes only with ``prefetch_enable`` high;
+* every operation is the program word of its warp's next address, and obeys
+  the stall count and yield of the operation before it, its wait mask and the
+  block barrier releases. An operation that waits on a read barrier reaches the
+  port at least 8 cycles after the one that raised it, and one that waits on a
+  release event at least 6 cycles after the event at the pin;
+* read slots take the earliest free cycle of their bank, ``exec_busy`` five
+  cycles before the port is low for the unit, and interval-2 units never issue
+  in consecutive cycles;
+* ``arrive_valid`` comes two cycles before its barrier at the port, and
+  ``stat_issue`` two cycles before every operation and never after two cycles
+  of ``issue_enable`` low;
+* ``done_valid`` comes once for each started warp, after its exit and after its
+  counters can be zero, and ``error_counter`` stays low. A watchdog stops a run
+  at 60,000 cycles and reports any warp not done 6,000 cycles after its start.
+
+A hand-made faulty copy of the RTL in the build folder, with ``miss_addr``
+loaded in every cycle, fails all three runs. traffic stops with "BENCH FAIL
+cycle 17: miss_addr 000000000100 to 000000000101, miss_prefetch 0 to 0 without
+miss_valid", and no_prefetch fails once, after the mid-run reset, with
+"miss_addr 000000000000 to 000000000140" in cycle 2956. The copy is not
+committed.
+
+``signoff run signoff/isu_subcore.toml --only design,mutants -j 4 --out
+build/signoff/part_mutants`` (5 min 52 s):
+
+========================================= ============ ============ ============== ==============
+Run                                       All, main    All, both    Control, main  Control, both
+                                          bench alone  benches      bench alone    benches
+========================================= ============ ============ ============== ==============
+Partition, before (above)                 29 of 30     29 of 30     16 of 20       16 of 20
+Partition, with the partition bench       29 of 30     29 of 30     16 of 20       17 of 20
+========================================= ============ ============ ============== ==============
+
+Mutant 110 is caught by the traffic run of the partition bench, with the
+faulty copy's first message and cycle. The survivors are 2, 91, 92 and 101, for
+the reasons given above. The three runs take 0.05 to 0.08 s of simulation
+each. ``--only design,bench`` (2 min 38 s) passes 15 of 15 items on the main
+bench with ``bench_issue_per_kcycle`` at 950, and ``--only coverage`` (3 min
+34 s) gives lines 99.8% and branches 99.8%, as before.
+
+The contract gives the timing of release events, barrier releases and
+``issue_enable`` at the west port, not at the partition's pins. The bench
+therefore checks them only against bounds that follow from registered pins,
+and takes a select in either of the two cycles after ``issue_enable`` falls.
+The contract also does not say from which cycle after ``rst_n`` rises the
+partition takes a start. The RTL takes one in the first cycle, and the bench
+relies on that. The bench issues no variable-latency operation, so the queue is
+left to the main bench, and it does not check select order, done order or the
+fill-to-issue delay. Gate-level simulation was not run.

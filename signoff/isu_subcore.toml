@@ -62,3 +62,10 @@ reason = "every flop becomes a scan flop after synthesis, and the eight chains a
 top = "isu_extra_tb"
 files = ["tb/extra/isu_extra_tb.sv"]
 plusargs = ["+test=select_order", "+test=fetch_redirect", "+test=fill_ways"]
+
+# PARTITION BENCH
+# The partition alone as dut, so its own pins are judged, among them the miss address hold.
+[[extra_bench]]
+top = "isu_subcore_tb"
+files = ["tb/part/isu_subcore_tb.sv"]
+plusargs = ["+test=traffic", "+test=busy", "+test=no_prefetch"]

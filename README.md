@@ -140,11 +140,11 @@ Beyond that list, these are known and open:
   drain rule (design review S1).
 - Survivors: at the top, mutant 101 (`next_line_held`), which no input
   reaches. At the partition, mutants 2 and 91 (equivalent, but the sign-off's
-  proofs do not finish), 92 and 101 (no input reaches them) and 110
-  (`miss_addr` loaded in every cycle). The contract now fixes `miss_addr`
-  between requests, but no bench that the sign-off builds can see the
-  partition's pins, so that rule is checked only by the compare bench of
-  `make model-compare`, outside the mutant figures. Mutant 111 and the
+  proofs do not finish) and 92 and 101 (no input reaches them). Mutant 110
+  (`miss_addr` loaded in every cycle) shows only at the partition's own pins,
+  and is caught by the partition bench `tb/part/isu_subcore_tb.sv`, a second
+  extra bench of the partition's sign-off, which does not count at a release.
+  The main bench alone still catches 16 of 20 control mutants. Mutant 111 and the
   queue-entry faults of earlier draws are caught by the port compare in the
   main bench on hand-made faulty copies, but were not drawn again
   (`runs/verif_mutants.rst`).
