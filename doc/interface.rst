@@ -289,6 +289,10 @@ line.
 ``miss_valid`` is high, and they are 0 after a reset until the first request,
 so the long wires to the spine toggle once per request.
 
+``rst_n`` and ``start_valid`` are registered alike at the pins, so a start is
+taken in every cycle in which ``rst_n`` is high at the pin, the first cycle
+after a reset included.
+
 AXI4-Lite registers
 -------------------
 

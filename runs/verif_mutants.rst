@@ -531,8 +531,9 @@ The contract gives the timing of release events, barrier releases and
 ``issue_enable`` at the west port, not at the partition's pins. The bench
 therefore checks them only against bounds that follow from registered pins,
 and takes a select in either of the two cycles after ``issue_enable`` falls.
-The contract also does not say from which cycle after ``rst_n`` rises the
+The contract did not say from which cycle after ``rst_n`` rises the
 partition takes a start. The RTL takes one in the first cycle, and the bench
-relies on that. The bench issues no variable-latency operation, so the queue is
+relies on that, so the contract now states it (Plainview-ISU interface,
+Partition ports). The bench issues no variable-latency operation, so the queue is
 left to the main bench, and it does not check select order, done order or the
 fill-to-issue delay. Gate-level simulation was not run.
