@@ -28,6 +28,7 @@ r12   sign-off, SIGNOFF PASS       +32.6     0         +7.6         0          0
 r13   sign-off, RTL dff8973, PASS  +32.6     0         +7.6         0          0     6,372 cells
 r14   clean rebuild, ECO, PASS     +23.1     0         +9.2         0          0     6,383 cells
 r15   repeat of r14, release PASS  +23.1     0         +9.2         0          0     6,383 cells
+r16   r15 on a new machine, PASS   +23.1     0         +9.2         0          0     6,383 cells
 ===== ============================ ========= ========= ============ ========== ===== ==================
 
 Records:
@@ -47,6 +48,7 @@ Records:
 * ``r13_subcore_signoff_assertions.rst``: the whole run again after the assertion-only RTL change.
 * ``r14_clean_rebuild.rst``: the partition rebuilt from a clean checkout, its one-endpoint miss, the ECO stage that closes it, and its passing whole run.
 * ``r15_repeat_and_release.rst``: ``make signoff`` repeated in one go from a clean checkout, with every database equal to r14's and isu_top r08's, the bench fault that the first release run found, and the release runs of both levels (isu_top r09).
+* ``r16_new_machine.rst``: ``make signoff`` of r15's commit on a new machine, with every partition database equal to r15's and the partition's release run passing.
 
 The placement picture is ``isu_subcore_placed.png`` (``make subcore-picture``), and the
 routed layout of r14 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).

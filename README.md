@@ -38,11 +38,11 @@ views and are estimates.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Issue rate, workload (per partition per 1,000 cycles) | at least 950 | 950 | isu_top r09 (bench run `workload`) |
-| Bench runs on the RTL, and on both netlists from four starts | all pass | 12 of 12, and 3 of 3 in the second bench; gate level 24 of 24 at each level | isu_top r09, r15 |
+| Bench runs on the RTL, and on both netlists from four starts | all pass | 12 of 12, 3 of 3 in the second bench and 3 of 3 in the partition bench; gate level 24 of 24 at each level | isu_top r09, r15, `runs/verif_mutants.rst` |
 | Line and branch coverage | 90% | 99.8% lines, 99.8% branches | isu_top r09 |
 | Model against RTL at the ports of `isu_top`, cycle by cycle | no mismatch | 0 of 3 x 4,200 cycles differ; in the main bench, 4,200 and 28,800 cycles match | `runs/model_compare.rst`, isu_top r09 |
 | Mutants caught at the top, main bench alone (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | isu_top r09 |
-| Mutants caught at the partition (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 16 of 20 | r15 |
+| Mutants caught at the partition, main bench alone (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 16 of 20, and 17 of 20 with the partition bench | r15, `runs/verif_mutants.rst` |
 | Partition cells at synthesis, `WARPS` = 12 | planned 24,000, at most 72,000 | 42,923 | r14, r15 |
 | Spine cells at synthesis | planned 14,000 | 14,033 | isu_top r01 |
 | Partition outline | about 1.5:1, 53% at synthesis | 159.894 x 106.92 um die, 1.50:1, 52.93% | `runs/targets.rst` |
