@@ -47,5 +47,46 @@ bench of ``d6db566`` is not in this commit.
 Top
 ---
 
-The top's stages and sign-off of this run had not ended when this record was
-written.
+The top's stages from synthesis to the functional ECO round also equal r15's:
+
+============================================== ================= =================
+Result                                         r15               r16
+============================================== ================= =================
+Top ``2_floorplan.odb``                        00f024b6a1f6      00f024b6a1f6
+Top ``3_place.odb``                            de080c4969ef      de080c4969ef
+Top ``4_cts.odb``                              f48706eb0b6a      f48706eb0b6a
+Top ``5_1_grt.odb``                            77a12907686f      77a12907686f
+Top ``5_route.odb``                            c167f160dccd      c167f160dccd
+Top ``6_final.odb``, functional ECO            51ea66b090ee      51ea66b090ee
+============================================== ================= =================
+
+The stages took 2 h 0 min to the functional ECO, beside the partition's
+sign-off for the first half hour. The shift-mode ECO round was still in its
+detailed route at 19:24, and the record was written then. That round, the
+top's whole sign-off, flat timing, the ``scan_en`` timing, the target checks
+and the scan flush of r16 were not run to their end. The top's signed-off
+layout is therefore still that of isu_top r08, judged by isu_top r09, and r16
+shows only that this machine rebuilds it exactly up to the shift-mode ECO.
+
+Partition DRC on other draws
+----------------------------
+
+The sign-off's drc checks 36 of the partition's 176 windows of 10 um, drawn
+from its seed. We ran it again with seeds 2 to 5 on r16's partition GDS
+(``signoff run signoff/isu_subcore.toml --only drc --seed N -j 4``, from the
+main checkout, with the clone's layout linked into its build folder). Every
+run passed with no judged marker:
+
+==== ============ ================ =========================================
+Seed Windows      New windows      Markers of rules that stock blocks break
+==== ============ ================ =========================================
+own  36           36               23,214 (14 rules)
+2    36           22               23,264 (14 rules)
+3    36           17               23,107 (15 rules)
+4    36           9                22,172 (15 rules)
+5    36           14               23,205 (15 rules)
+==== ============ ================ =========================================
+
+Together the five draws cover 98 of the 176 windows. The window of each run
+was read off the extent of its clipped M2 shapes, which is our own reading of
+the sign-off's window files. The top was not drawn again.

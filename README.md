@@ -19,6 +19,10 @@ its whole sign-off run with the release bars (r15, `SIGNOFF PASS isu_subcore`,
 views and finished by two scripted ECO rounds, passes its whole run with the
 release bars (isu_top r09, `SIGNOFF PASS isu_top`, 30 checks, the partition's
 run r15 among them).
+On a new machine, `make signoff` of the same commit rebuilt every partition
+database, and the top's up to its functional ECO round, bit for bit, and the
+partition's release run passed again (r16). The rest of that run had not
+ended when its record was written.
 The earlier layouts r10 and isu_top r05, signed off by runs r13 and isu_top
 r07, were built from a synthesis of the RTL before its last, assertion-only
 change and cannot be rebuilt from the committed files (run r14).
@@ -28,8 +32,8 @@ change and cannot be rebuilt from the committed files (run r14).
 ## Targets and results
 
 Figures come from the runs named in the last column, made on commits up to
-`0a2487e`. Run names refer to the records under `runs/` (r01 to r15 for the
-partition, isu_top r01 to r09 for the top, f01 to f09 for flat timing). The
+`0a2487e`, and for the partition bench on `d6db566`. Run names refer to the
+records under `runs/` (r01 to r16 for the partition, isu_top r01 to r09 for the top, f01 to f09 for flat timing). The
 layouts of r14 and isu_top r08 are those that r15 rebuilt bit for bit, so
 their layout figures stand for r15 and isu_top r09 as well.
 Figures that pass through the memories rest on their typical-only Liberty
@@ -111,7 +115,8 @@ Beyond that list, these are known and open:
   (f09), set by the AXI4-Lite registers, which the rebuilt tree clocks about
   63 ps after the spine registers.
 - The sign-off's drc ran on 185 of the top's 924 windows, as it draws them.
-  Other draws were not run.
+  Other draws of the top were not run. The partition's passed on five draws,
+  98 of its 176 windows (r16).
 - Both sign-off modes hold `scan_en`. Its edges are timed only by our own
   flat run at the shift clock (f09, `make scan-enable-sta`: setup +4,988 ps,
   hold +74.0 ps at FF). Its buffer trees take about 930 ps at SS (f08), so
