@@ -1,5 +1,5 @@
 isu_top r01: spine synthesis and the early sign-off gate
-=======================================================
+========================================================
 
 The top was synthesized with the four partitions as black boxes (``make
 top-synth``, Yosys through ORFS, ``CORNER`` = WC, LVT first with RVT and SLVT
@@ -41,15 +41,15 @@ Three attempts failed before the netlist was written.
 Figures
 -------
 
-================================= ========== ============
-Figure                            Plan       Synthesis
-================================= ========== ============
-Spine cells (partitions excluded) 14,000     14,033
-Flops                             n/a        2,848
-Buffers                           n/a        838
+================================= =========== ============
+Figure                            Plan        Synthesis
+================================= =========== ============
+Spine cells (partitions excluded) 14,000      14,033
+Flops                             n/a         2,848
+Buffers                           n/a         838
 SLVT share                        at most 25% 18.8%
-Standard cell area (um2)          n/a        1,852
-================================= ========== ============
+Standard cell area (um2)          n/a         1,852
+================================= =========== ============
 
 The one clock gate (``ICGx1_ASAP7_75t_R`` in ``isu_clock_gate``) is kept.
 Yosys merged the divider flop with the ``axi_phase`` port register, since

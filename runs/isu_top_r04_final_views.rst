@@ -50,18 +50,18 @@ spine registers are from the flow's extracted SPEF
 each corner timed alone. Partition flops are the pin arrival plus the view's
 clock tree paths.
 
-==================================== ================ ================
-Sinks                                SS (ps)          FF (ps)
-==================================== ================ ================
+===================================== ================ ================
+Sinks                                 SS (ps)          FF (ps)
+===================================== ================ ================
 ``u_subcore0`` and ``u_subcore2`` pin 270.3, 270.4     160.5, 160.6
 ``u_subcore1`` and ``u_subcore3`` pin 258.7, 258.9     149.8, 149.9
-Partition flops                      427.6 to 474.4   255.0 to 289.9
-Spine ``clk`` registers              448.4 to 468.3   261.8 to 276.3
-Spine ``clk`` registers, mean        458.4            268.6
-AXI4-Lite registers, mean            498.0            284.0
-Flat insertion, about                502              290
-Flat skew, about                     75               35
-==================================== ================ ================
+Partition flops                       427.6 to 474.4   255.0 to 289.9
+Spine ``clk`` registers               448.4 to 468.3   261.8 to 276.3
+Spine ``clk`` registers, mean         458.4            268.6
+AXI4-Lite registers, mean             498.0            284.0
+Flat insertion, about                 502              290
+Flat skew, about                      75               35
+===================================== ================ ================
 
 The insertion stays under 595 ps and the skew under 100 ps at both corners.
 The AXI4-Lite registers came out 40 ps after the spine registers at SS,

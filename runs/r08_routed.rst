@@ -10,14 +10,14 @@ Synthesis gave the same 42,885 cells as r04, and the floorplan check passed
 Clock tree
 ----------
 
-========================================== ============ ============
-Figure                                     SS           FF
-========================================== ============ ============
-Mean latency from the ``clk`` pin          222.0 ps     129.6 ps
-Earliest and latest flop                   212.5, 231.5 122.8, 136.5
-Skew over the flops                        19.0 ps      13.8 ps
+========================================== ============= ============
+Figure                                     SS            FF
+========================================== ============= ============
+Mean latency from the ``clk`` pin          222.0 ps      129.6 ps
+Earliest and latest flop                   212.5, 231.5  122.8, 136.5
+Skew over the flops                        19.0 ps       13.8 ps
 Memory clock pins, from the mean           +6.8 to +16.5 +3.2 to +9.2
-========================================== ============ ============
+========================================== ============= ============
 
 The tree has 712 buffers, five in every path, and 564 dummy loads. The
 post-tree repair found 243 setup endpoints under the 10 ps margin (worst

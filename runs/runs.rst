@@ -30,6 +30,7 @@ r14   clean rebuild, ECO, PASS     +23.1     0         +9.2         0          0
 r15   repeat of r14, release PASS  +23.1     0         +9.2         0          0     6,383           not recorded      not recorded
 r16   r15 on a new machine, PASS   +23.1     0         +9.2         0          0     6,383           not recorded      not recorded
 r17   r16's layout, outline goal   +23.1     0         +9.2         0          0     6,383           as r14            as r14
+r18   release build, release PASS  +23.1     0         +9.2         0          0     6,383           as r14            as r14
 ===== ============================ ========= ========= ============ ========== ===== =============== ================= ===========
 
 The two area columns count different things. Cell area is the standard cells
@@ -61,6 +62,7 @@ Records:
 * ``r15_repeat_and_release.rst``: ``make signoff`` repeated in one go from a clean checkout, with every database equal to r14's and isu_top r08's, the bench fault that the first release run found, and the release runs of both levels (isu_top r09).
 * ``r16_new_machine.rst``: ``make signoff`` of r15's commit on a new machine, with every partition database equal to r15's and the partition's release run passing.
 * ``r17_outline_goal.rst``: the release run of r16's databases with the specification's frozen-outline goal.
+* ``r18_release_build.rst``: the release build, one uninterrupted ``make signoff`` of ``7fc1b00`` in a clean clone, with every routed database of both levels equal to those signed off before, both release runs passing with the lock compared, the flat run f11, the project checks and the hand-off views; with the top's drc draws of seeds 3 and 4.
 
 The placement picture is ``isu_subcore_placed.png`` (``make subcore-picture``), and the
 routed layout of r14 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).
@@ -86,8 +88,9 @@ isu_top r06  sign-off after the ECO           +63.9     0         +2.0 shift   0
 isu_top r07  whole sign-off, SIGNOFF PASS     +63.9     0         +2.0 shift   0          0      2,446           18,351
 isu_top r08  rebuilt on r14, SIGNOFF PASS     +39.2     0         +10.7 shift  0          0      2,435           18,163
 isu_top r09  r08 again, release PASS          +39.2     0         +10.7 shift  0          0      2,435           18,163
-isu_top r10  strip feed, axi_clk, IR fail    passed    0         passed       0          n/a    2,419           17,944
-isu_top r11  VSS strip ECO, release PASS     +41.7     0         +10.4 shift  0          0      2,419           17,944
+isu_top r10  strip feed, axi_clk, IR fail     passed    0         passed       0          n/a    2,419           17,944
+isu_top r11  VSS strip ECO, release PASS      +41.7     0         +10.4 shift  0          0      2,419           17,944
+isu_top r12  release build, release PASS      +41.7     0         +10.4 shift  0          0      2,419           17,944
 ============ ================================ ========= ========= ============ ========== ====== =============== ======
 
 Cell area and cells count the spine's standard cells and the port buffers,
@@ -118,4 +121,5 @@ the trunk stages moved off the branches, with its failed and its passing
 sign-off, is ``isu_top_r10_strips_and_clock.rst``. ``isu_top_final.png`` now
 shows isu_top r10, and ``isu_top_strip_r08.png`` and ``isu_top_strip_r10.png``
 (``make top-picture-strip``) the south port strip's supply layers before and
-after.
+after. The release build, in which isu_top r12 rebuilt r11's databases bit
+for bit and passed its whole run, is ``r18_release_build.rst``.
