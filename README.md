@@ -10,22 +10,18 @@ instruction cache, buffers four instructions per warp and issues one warp
 instruction per cycle. Dependencies come from control fields that the compiler
 sets in every instruction, with no hardware scoreboard.
 
-Both levels are **signed off**, on layouts that `make signoff` rebuilds from
-committed files. The partition `isu_subcore` (layout r14, rebuilt bit for bit
-by r15 and by r16 on a new machine) passes its whole sign-off run with the
-release bars (r17, `SIGNOFF PASS isu_subcore`, 28 checks, the frozen-outline
-goal among them). The top `isu_top` was rebuilt in a clean clone on those
-partition databases with a new port-strip grid and a rebalanced AXI4-Lite
-clock, and finished by three scripted ECO rounds (isu_top r10 and r11). It
-passes its whole run with the release bars (isu_top r11, `SIGNOFF PASS
-isu_top`, 29 checks, with r17 as its level below), and the flat run across
-both levels, the scan flush, the `scan_en` timing, the target checks and the
-hand-off views pass on it (f10).
-One uninterrupted `make signoff` in a clean clone has not been run since
-these changes. The last one (r15) rebuilt both levels of the flow before them
-bit for bit. A whole run takes about 6.5 hours on eight threads (r16 and
-isu_top r10, r11),
-so the partition half and the top half were shown in separate runs.
+Both levels are **signed off**, and release 1.0 is commit `7fc1b00`
+(Plainview-ISU release 1.0, `doc/release.rst`). One uninterrupted
+`make signoff` of that commit in a clean clone, with an empty build folder, on
+eight threads, rebuilt both levels from the RTL to GDS in 5 h 24 min and
+passed every step: `SIGNOFF PASS isu_subcore` with the release bars (r18, 29
+checks, the specification's lock compared), `SIGNOFF PASS isu_top` with the
+release bars (isu_top r12, 30 checks, with r18 as its level below),
+the flat run across both levels (f11), the `scan_en` timing, the scan flush,
+the target checks and the hand-off views, and each project check failed on its
+planted faults. Its routed databases equal, bit for bit, those of the layouts
+signed off before: the partition r14 (judged again by r15 to r17) and the top
+of isu_top r11 (isu_top r10's layout with its three scripted ECO rounds).
 The earlier layouts r10 and isu_top r05, signed off by runs r13 and isu_top
 r07, were built from a synthesis of the RTL before its last, assertion-only
 change and cannot be rebuilt from the committed files (run r14).
@@ -34,7 +30,10 @@ change and cannot be rebuilt from the committed files (run r14).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The partition's layout
+Figures come from the runs named in the last column. The release build of
+`7fc1b00` (r18, isu_top r12 and f11, `runs/r18_release_build.rst`) rebuilt
+the same databases and gave the same sign-off, flat, scan and target-check
+figures, so the rows stand for release 1.0. The partition's layout
 figures were made on commits up to `0a2487e` (r14, r15) and stand for r16 and
 r17, which rebuilt and judged the same databases. The top's come from
 isu_top r10 and r11 (layout flow `72c652a`, ECO round and sign-off `df495c7`)
@@ -64,7 +63,7 @@ views and are estimates.
 | Top setup / hold, sign-off, func, SS, TT, FF | 0 ps | +41.7 ps / +10.4 ps | isu_top r11 |
 | Top setup / hold, sign-off, shift | 0 ps | +79.6 ps / +10.4 ps | isu_top r11 |
 | Top global route overflow / router markers | 0 / 0 | 0 / 0 | isu_top r10, r11 |
-| Top DRC, LVS | clean | pass (185 of 924 windows, as sign-off draws them, and 259 with a second draw, no M8 marker on the port strips) | isu_top r11 |
+| Top DRC, LVS | clean | pass (185 of 924 windows, as sign-off draws them, and 372 in four draws, no judged marker and no M8 spacing marker) | isu_top r11, r12, `runs/r18_release_build.rst` |
 | Top IR drop, fed at 182 bumps on M9 | 1.5% | 1.05% VDD, 1.32% VSS | isu_top r11 |
 | IR drop of both levels together | 2% | 1.37% VDD, 1.62% VSS | r17 and isu_top r11, `make target-checks` |
 | Channel between partitions of a row | at most 10 um | 0.378 um | `runs/targets.rst` |
@@ -90,7 +89,7 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make model` | The reference model's own tests |
 | `make model-compare`, `make model-compare-bad` | The model against the RTL, cycle by cycle at the ports of `isu_top`, and a planted model fault that must be caught |
-| `make signoff` | Both levels from the RTL to GDS with their ECO rounds, the whole sign-off of each with the release bars, flat timing, the `scan_en` timing, the target checks with their planted faults, the scan flush and the hand-off views (about six and a half hours on eight threads, outside CI) |
+| `make signoff` | Both levels from the RTL to GDS with their ECO rounds, the whole sign-off of each with the release bars, flat timing, the `scan_en` timing, the target checks with their planted faults, the scan flush and the hand-off views (5 h 24 min on eight threads in the release build r18, outside CI) |
 | `make subcore-place` ... `subcore-final`, `subcore-eco`, `subcore-views`, `subcore-signoff` | The partition by stage, its repair round on the routed database, its hand-off views (one corner a session) and its whole sign-off |
 | `make top-place` ... `top-final`, `top-eco`, `top-signoff` | The top by stage, with the partition's views; `top-eco` runs a functional and a shift-mode repair round and the port strips' VSS round |
 | `make flat-sta`, `make target-checks`, `make target-checks-bad` | Flat timing across both levels, the targets that `signoff` does not measure, and their planted faults |
@@ -135,12 +134,6 @@ minutes, 16.2 of them in the partition's synthesis and placement.
 Every sign-off check that fails stands in `signoff/pending` with its figure.
 Beyond that list, these are known and open:
 
-- One uninterrupted `make signoff` in a clean clone, with `make handoff`
-  after it, has not been run on the current flow. The partition half was
-  rebuilt bit for bit on this machine (r16) and judged again (r17), and the
-  top half was rebuilt in a clean clone on those databases (isu_top r10, r11),
-  but the whole run takes about six and a half hours, longer than one build
-  slot. No release is cut until it has passed.
 - The floorplan stage carries only the port strips' VDD pieces to the
   partition grid. The VSS pieces, whose via enclosure reaches 27 nm past the
   core edge, are carried by the third ECO round on the routed database
@@ -153,12 +146,13 @@ Beyond that list, these are known and open:
   budget, East and west). A double-spacing rule on the trunk was not tried.
 - The top's worst sign-off hold is +10.4 ps (shift, FF, isu_top r11).
 - The sign-off's drc ran on 185 of the top's 924 windows, as it draws them,
-  and on one further draw (seed 2), 259 windows together with no judged marker
-  and no M8 marker (isu_top r11). The partition's passed on five draws, 98 of
-  its 176 windows (r16).
+  and three further draws of the same GDS (seeds 2 to 4) bring that to 372
+  windows, 41 of the 66 on the port strips, with no judged marker and no M8
+  spacing marker (isu_top r11 and r12). The partition's passed on five
+  draws, 98 of its 176 windows (r16). The other windows were not drawn.
 - Both sign-off modes hold `scan_en`. Its edges are timed only by our own
-  flat run at the shift clock (f09, `make scan-enable-sta`: setup +4,988 ps,
-  hold +74.0 ps at FF). Its buffer trees take about 930 ps at SS (f08), so
+  flat run at the shift clock (f10 and f11, `make scan-enable-sta`: setup
+  +4,985 ps at SS, hold +69.6 ps at FF). Its buffer trees take about 930 ps at SS (f08), so
   `scan_en` cannot switch within a functional cycle, and there is no at-speed
   capture mode.
 - The RTL was frozen at `7e32109`. One change followed, to assertions only
@@ -214,4 +208,8 @@ Beyond that list, these are known and open:
   replays two of these compares from the model's vectors (the bursts scenario
   and a 28,800-cycle slot-free scenario, at the end of its var_queue run). Its
   scripted sources repeat those of the compare bench in SystemVerilog.
-- `make signoff` was shown to repeat exactly at eight threads only (r15).
+- `make signoff` was shown to repeat exactly at eight threads only (r15, r16
+  and the release build r18). In the release build one intermediate file, the
+  top's global-route database, differs from isu_top r10's by hash, with the
+  same DEF, route guides and access-point count; every later database is
+  equal.
