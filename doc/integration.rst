@@ -11,8 +11,10 @@ Plainview-ISU interface and are not repeated here.
 
 The figures come from the partition r14, whose databases r16 rebuilt bit for
 bit and r17 judged again, from the top isu_top r11, rebuilt on them and judged
-by its own release run, and from flat run f10 over both levels. Figures at SS
-are at 0.63 V and 100 C.
+by its own release run, and from flat run f10 over both levels. The release
+build of release 1.0 (r18, isu_top r12 and f11, Plainview-ISU release 1.0)
+rebuilt the same databases and measured the same figures. Figures at SS are
+at 0.63 V and 100 C.
 
 Placement
 ---------

@@ -11,7 +11,7 @@ instruction per cycle. Dependencies come from control fields that the compiler
 sets in every instruction, with no hardware scoreboard.
 
 Both levels are **signed off**, and release 1.0 is commit `7fc1b00`
-(Plainview-ISU release 1.0, `doc/release.rst`). One uninterrupted
+(Plainview-ISU release 1.0, in `doc/`). One uninterrupted
 `make signoff` of that commit in a clean clone, with an empty build folder, on
 eight threads, rebuilt both levels from the RTL to GDS in 5 h 24 min and
 passed every step: `SIGNOFF PASS isu_subcore` with the release bars (r18, 29
@@ -126,7 +126,7 @@ minutes, 16.2 of them in the partition's synthesis and placement.
 | `flow/` | The flow scripts of each level over OpenROAD-flow-scripts |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `tests/` | The project's own checks (floorplan, four-state run) and their spoiled cases |
-| `doc/` | The plan, the interface, the design review and the integration notes |
+| `doc/` | The plan, the interface, the design review, the clock budget, the integration notes and the release note |
 | `runs/` | The run table, run records, report excerpts and pictures |
 
 ## Open items
