@@ -113,7 +113,9 @@ step after another and 27.3 minutes in lanes, beside other runs. The
 partition's synthesis and placement set the time. A clean clone of `e6ae24f`
 with an empty HOME passed 13 of 13 steps in 28 minutes beside the sign-off
 runs of isu_top r11, and one of `086a95e` on an otherwise idle machine in 17
-minutes, 16.2 of them in the partition's synthesis and placement.
+minutes, 16.2 of them in the partition's synthesis and placement. A clean clone of `037edd8`, the
+release note's commit, passed 13 of 13 steps in 23.5 minutes with no other
+run on the machine.
 
 ## Repository
 
@@ -188,8 +190,9 @@ Beyond that list, these are known and open:
 - The partition maps to 42,923 cells at `WARPS` = 12, about 1.8 times the
   first estimate of 24,000, mostly enable multiplexers in front of flops
   (ASAP7 has no enable flop, Plainview-ISU plan, Size).
-- CI takes 17 minutes in a clean clone on an idle machine, within its aim of
-  20, but 27 to 28 minutes beside other runs, since the partition's synthesis
+- CI took 17 and 23.5 minutes in clean clones on an otherwise idle machine
+  (`086a95e`, `037edd8`), against its aim of 20, and 27 to 28 minutes beside
+  other runs, since the partition's synthesis
   and placement set its time.
 - The top's Liberty views carry no arcs for the AXI4-Lite ports, no shift mode
   and clock-tree figures that leave out the partitions' trees, so the
