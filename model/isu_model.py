@@ -1143,10 +1143,13 @@ class IsuModel:
                                for local in range(16)])
         launch_grant = [0] * PARTITIONS
         earlier = 0
+        next_pointer = self.start_pointer
         for position in range(PARTITIONS):
             index = (self.start_pointer + position) % PARTITIONS
             launch_grant[index] = int(self.starting and self.candidate_valid[index] and earlier < self.remaining)
             earlier += self.candidate_valid[index]
+            if launch_grant[index]:
+                next_pointer = (index + 1) % PARTITIONS
         started = sum(launch_grant)
         launch_ready = int(self.launch_valid_west and (fits or oversize) and not self.starting
                            and self.started_q == 0 and not self.taken_q and not taken)
@@ -1254,7 +1257,7 @@ class IsuModel:
         elif self.starting:
             self.starting = int(self.remaining != started)
             self.remaining -= started
-            self.start_pointer = (self.start_pointer + started) % PARTITIONS
+            self.start_pointer = next_pointer
         start_valid = launch_grant
         self.started_q = started
         self.done_slot_valid = done_hit

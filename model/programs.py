@@ -786,7 +786,9 @@ def busy():
 
 # LAUNCH LIMITS
 def launch_limits():
-    """Seventeen short programs held on a load until the bench lets the load return."""
+    """Seventeen short programs held on a load until the bench lets the load return, and the two
+    programs of the start pointer case: one instruction and an exit, and eight instructions and
+    an exit."""
     program = Program("launch_limits", 1212)
     for entry in range(18):
         program.at(line_base(0x1A00 + 2 * entry))
@@ -794,6 +796,12 @@ def launch_limits():
         program.op(stall=2, unit=UNIT_LOAD_STORE, var_latency=1, wr_barrier=0, sources=(0, None, None))
         program.op(stall=1, wait_mask=1, unit=UNIT_INTEGER, sources=(1, None, None))
         program.op(stall=1, unit=UNIT_FP32_A)
+        program.exit()
+    for entry, length in ((18, 1), (19, 8)):
+        program.at(line_base(0x1A40 + 4 * (entry - 18)))
+        program.label(f"entry{entry}", entry=True)
+        for _ in range(length):
+            program.op(stall=1, unit=UNIT_INTEGER)
         program.exit()
     return program
 

@@ -471,5 +471,29 @@ class ResetTest(unittest.TestCase):
         self.assertEqual([len(ops) for ops in bench.operations], [12] * 4)
 
 
+class LaunchTest(unittest.TestCase):
+    def test_pointer_moves_past_last_partition_used(self):
+        """Plainview-ISU interface, Thread-block launch: with partition 1 full, a block of four starts
+        local warp 0 of partitions 0, 2 and 3, and then local warp 1 of partition 0."""
+        short = CODE
+        long = CODE + 16
+        image = program(encode(), encode(kind=isu.KIND_EXIT))
+        image.update(program(*([encode()] * 8), encode(kind=isu.KIND_EXIT), base=long))
+        bench = Bench(tag_image(image), warps=12)
+        bench.launch(short, 4)
+        bench.launch(long, 4)
+        bench.run_until_idle(600)
+        bench.axi_write(0x004, 0x1D)
+        bench.launch(short, 48)
+        bench.run(300)
+        self.assertEqual(bench.axi_read(0x010), 0x22222222)
+        before = [len(ops) for ops in bench.operations]
+        bench.launch(long, 4)
+        bench.run(200)
+        warps = sorted((partition, op.warp) for partition in range(isu.PARTITIONS)
+                       for _, op in bench.operations[partition][before[partition]:] if op.instruction >> 64 == long)
+        self.assertEqual(warps, [(0, 0), (0, 1), (2, 0), (3, 0)])
+
+
 if __name__ == "__main__":
     unittest.main()

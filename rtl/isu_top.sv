@@ -307,7 +307,8 @@ module isu_top
 
   // PARTITIONS
   // Scan chain k runs scan_in[k], u_subcore0 to u_subcore3, scan_out[k]. The
-  // spine segment is stitched in front of u_subcore0 after synthesis.
+  // spine segment is stitched in behind u_subcore3, ahead of scan_out[k], after
+  // synthesis.
   logic [7:0] scan_link [3];
 
   isu_subcore u_subcore0 (

@@ -159,21 +159,28 @@ module isu_warp_launch
   end
 
   // START COMMANDS
-  // Up to one warp per partition and cycle, taken in turn from start_ptr_q so
-  // that consecutive warps of a block go to consecutive partitions.
+  // Up to one warp per partition and cycle, taken in turn from start_ptr_q.
+  // The pointer then moves on past the last partition granted, so that
+  // consecutive warps of a block go to consecutive partitions also when a
+  // partition without a free warp is passed over.
   logic [6:0] remaining_q;
   logic [1:0] start_ptr_q;
+  logic [1:0] next_ptr;
   logic [2:0] started;
 
   always_comb begin
     logic [2:0] earlier;
     earlier = 3'd0;
     grant = 4'b0;
+    next_ptr = start_ptr_q;
     for (int position = 0; position < 4; position++) begin
       logic [1:0] partition;
       partition = start_ptr_q + position[1:0];
       grant[partition] = starting_q && candidate_valid_q[partition] && ({4'b0, earlier} < remaining_q);
       earlier = earlier + {2'b0, candidate_valid_q[partition]};
+      if (grant[partition]) begin
+        next_ptr = partition + 2'd1;
+      end
     end
     started = {2'b0, grant[0]} + {2'b0, grant[1]} + {2'b0, grant[2]} + {2'b0, grant[3]};
   end
@@ -189,7 +196,7 @@ module isu_warp_launch
     end else if (starting_q) begin
       starting_q <= (remaining_q != {4'b0, started});
       remaining_q <= remaining_q - {4'b0, started};
-      start_ptr_q <= start_ptr_q + started[1:0];
+      start_ptr_q <= next_ptr;
     end
   end
 

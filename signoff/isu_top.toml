@@ -262,8 +262,12 @@ reason = "every register is a 32-bit word, so the byte offset is ignored"
 [[allow]]
 what = "unread_input"
 names = ["s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
-         "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]",
-         "s_axi_wdata[1*]", "s_axi_wdata[2*]", "s_axi_wdata[3*]"]
+         "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]",
+         "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+         "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+         "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+         "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+         "s_axi_wdata[31]"]
 reason = "every writable bit lies in bits 5:0 of byte 0, so the upper bytes and bits 31:6 of the data are ignored"
 
 # SCAN
@@ -271,7 +275,7 @@ reason = "every writable bit lies in bits 5:0 of byte 0, so the upper bytes and 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the spine's flops become scan flops after synthesis, and each top chain is stitched through its spine segment ahead of u_subcore0"
+reason = "the spine's flops become scan flops after synthesis, and each top chain is stitched through its spine segment behind u_subcore3, ahead of scan_out"
 
 # SECOND BENCH
 [[extra_bench]]

@@ -1625,25 +1625,84 @@
   endtask
 
   // 12 LAUNCH LIMITS
+  // The start pointer moves on past the last partition that a round used (Plainview-ISU interface,
+  // Thread-block launch). With partition 1 full of warps that cannot issue, a block of four starts
+  // local warp 0 in partitions 0, 2 and 3 in its first round, the pointer comes back to partition 0,
+  // and the second round starts local warp 1 of partition 0.
+  task automatic start_pointer();
+    logic [31:0] live_expected;
+    bit slot_seen [SLOTS];
+    int short_program;
+    int long_program;
+    int started_before;
+    short_program = 18;
+    long_program = 19;
+    // Both programs into every L0. Each block is one full round, so the pointer is back at partition 0.
+    launch(short_program, 4, 90);
+    launch(long_program, 4, 91);
+    wait_done(2000);
+    wait_quiet(20, 1000);
+    // Partition 1 stops issuing. A block of every warp fills all four partitions in full rounds, and
+    // only partition 1's warps stay live.
+    axi_write(REG_CONTROL, 32'h1D);
+    started_before = started_warps();
+    launch(short_program, warp_capacity, 92);
+    wait_started(started_before + 3 * warps_per_partition, 2000);
+    wait_idle(50, 2000);
+    live_expected = '0;
+    for (int local_warp = 0; local_warp < warps_per_partition && local_warp < 8; local_warp++)
+      live_expected[local_warp * 4 + 1] = 1'b1;
+    expect_register(REG_WARP_LIVE_LO, live_expected, 32'hFFFF_FFFF, "WARP_LIVE_LO with partition 1 held");
+    // The block of four: its warps are named by the partition and local warp that issue its code.
+    port_log.delete();
+    port_log_on = 1'b1;
+    started_before = started_warps();
+    launch(long_program, 4, 93);
+    wait_started(started_before + 4, 500);
+    wait_idle(50, 2000);
+    port_log_on = 1'b0;
+    foreach (port_log[index])
+      if (port_log[index].address == (label(long_program) & 64'hFFFF_FFFF))
+        slot_seen[port_log[index].slot] = 1'b1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      bit expected;
+      expected = (slot == 0) || (slot == 2) || (slot == 3) || (slot == 4);
+      if (slot_seen[slot] && !expected)
+        fail($sformatf("start pointer: local warp %0d of partition %0d ran the block of four, %s", slot / 4,
+                       slot % 4, "expected local warps 0 and 1 of partition 0 and local warp 0 of partitions 2 and 3"));
+      if (!slot_seen[slot] && expected)
+        fail($sformatf("start pointer: local warp %0d of partition %0d did not run the block of four, %s",
+                       slot / 4, slot % 4,
+                       "expected local warps 0 and 1 of partition 0 and local warp 0 of partitions 2 and 3"));
+    end
+    // Partition 1 issues again, and its warps finish.
+    axi_write(REG_CONTROL, 32'h1F);
+    wait_done(3000);
+    wait_quiet(20, 1000);
+  endtask
+
   task automatic test_launch_limits();
     int per_block;
+    int first;
     longint start;
-    watchdog_limit = 12000;
-    memory_hold = 1'b1;
+    watchdog_limit = 16000;
     bring_up();
+    start_pointer();
+    memory_hold = 1'b1;
+    first = launches_accepted;
     per_block = warp_capacity / 16;
 
     // All sixteen block slots
     for (int entry = 0; entry < 16; entry++)
       launch(entry, per_block, 64 + entry);
-    wait_launches(16, 3000);
+    wait_launches(first + 16, 3000);
     wait_started(16 * per_block, 3000);
     wait_cycles(40);
     check_live_state("sixteen blocks");
     expect_register(REG_BLOCK_LIVE, 32'hFFFF, 32'hFFFF, "BLOCK_LIVE with sixteen blocks");
     launch(16, 1, 80);
     wait_cycles(200);
-    if (launches_accepted != 16)
+    if (launches_accepted != first + 16)
       fail("a seventeenth block was accepted while sixteen were live");
     // Half of every block exits
     memory_hold = 1'b0;
@@ -1652,7 +1711,7 @@
     wait_cycles(150);
     wait_idle(100, 2000);
     check_live_state("half of every block exited");
-    if (launches_accepted != 16)
+    if (launches_accepted != first + 16)
       fail("a seventeenth block was accepted while sixteen were live");
     memory_hold_slots = '0;
     wait_done(3000);
