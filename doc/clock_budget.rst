@@ -44,9 +44,10 @@ arrive at about 522 ps, 73 ps under the 595 ps limit. The ``axi_clk`` sinks
 have 714 ps, so their margin is larger still.
 
 The windows replace the first budget of the plan (pins at 210 to 230 ps and
-every sink at 460 to 540 ps). The top's trunk of ``BUFx12`` cells takes about
-260 to 270 ps to the partition pins, 40 ps more than planned, while the partition's tree is about 70 ps
-shorter than its 280 ps budget. The spine and the AXI4-Lite registers are
+every sink at 460 to 540 ps). The top's
+trunk of ``BUFx12`` cells takes about 260 to 270 ps to the partition pins, 40 ps
+more than planned, while the partition's tree is about 70 ps shorter than
+planned. The spine and the AXI4-Lite registers are
 balanced at the clock-tree stage against the mean of the partition flops, with
 placement parasitics, and routing leaves the spine registers about 20 ps
 earlier than that estimate (f10).
@@ -96,31 +97,33 @@ r14, whose routed report gives a mean flop latency of 217.7 ps and 30.3 ps of
 skew at SS (129.8 ps and 23.3 ps at FF), and the memory clock pins 1 to 14 ps
 after that mean. r14 was not timed alone in a flat run.
 
-====================================== ======== ======================= =======================
-Sinks                                  Budget   SS (ps)                 FF (ps)
-====================================== ======== ======================= =======================
-6,996 flops                            250-310  211.1 (201.2 to 226.9)  124.5 (117.7 to 136.4)
-``u_data_way0.u_ram/clk``              250-310  219.8                   129.5
-``u_data_way1.u_ram/clk``              250-310  215.0                   126.0
-``u_tag_way0.u_ram/clk``               250-310  222.8                   130.6
-``u_tag_way1.u_ram/clk``               250-310  217.6                   127.0
-``u_ram_high.u_macro/rclk``, ``wclk``  250-310  227.4, 227.6            132.1, 132.1
-``u_ram_low.u_macro/rclk``, ``wclk``   250-310  221.8, 221.7            129.1, 129.1
-====================================== ======== ======================= =======================
+====================================== ======================= =======================
+Sinks                                  SS (ps)                 FF (ps)
+====================================== ======================= =======================
+6,996 flops                            211.1 (201.2 to 226.9)  124.5 (117.7 to 136.4)
+``u_data_way0.u_ram/clk``              219.8                   129.5
+``u_data_way1.u_ram/clk``              215.0                   126.0
+``u_tag_way0.u_ram/clk``               222.8                   130.6
+``u_tag_way1.u_ram/clk``               217.6                   127.0
+``u_ram_high.u_macro/rclk``, ``wclk``  227.4, 227.6            132.1, 132.1
+``u_ram_low.u_macro/rclk``, ``wclk``   221.8, 221.7            129.1, 129.1
+====================================== ======================= =======================
 
 These figures count from the ``clk`` port through the ``BUFx4`` driving cell
 that the partition's SDC assumes, which brings the clock to the input of the
 root buffer (``clkbuf_0_clk``) about 21 ps after the port at SS. Flat, the
-top's own buffer drives the pin.
+top's own buffer drives the pin. The window for the partition's sinks is the
+one of the Budget table, 180 to 215 ps from the partition pin, where the flat
+run measures them (182.2 to 213.8 ps at SS in f10).
 
 The memories lie 4 to 17 ps after the flops' mean at SS, within the spread of
 the flops themselves. The skew over all 7,004 sinks is 26.4 ps at SS and 18.7
 ps at FF. The partition r08 (run f01) had a mean of 205.4 ps and 30.4 ps of
 skew.
 
-The partition's tree is about 70 ps shorter than its 280 ps budget at SS. Only
-the flat figures are targets, so this needs no change inside the partition.
-The top takes up part of the difference at the partition pins (see below).
+Only the flat figures are targets. The top's trunk takes up the partition
+tree's shortfall against the plan's first budget at the partition pins (see
+below).
 
 Both levels
 -----------

@@ -45,7 +45,7 @@ marked planned has no run in the repository yet.
      - serious
      - A slot is freed only when its counters are zero and the warp has
        nothing in control, allocate, the queue or a read window, and no fetch
-       in flight or waiting on a line buffer.
+       in flight (the exit ends the warp's wait on a line buffer).
      - Bench run exit_reuse, both cases with a launch waiting for the slot. Model test test_queued_store_keeps_slot.
    * - R3
      - A warp that issues every cycle never fills its buffer, and fetch keeps

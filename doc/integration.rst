@@ -300,7 +300,10 @@ Fill and fetch requests
 The block has at most eight line requests outstanding, two per partition. The
 L1 can hold off a request with ``fetch_req_ready``. The fill port has no ready,
 and the block accepts a beat in any cycle. Lines must return in request order
-with their beats in order, and gaps between beats are allowed. Prefetches look
+with their beats in order, and gaps between beats are allowed. A beat belongs
+to the requests transferred in its own cycle or earlier. A beat with none of
+them outstanding is dropped and sets ``ERROR[0]``; a beat in the cycle of the
+only request's transfer is taken as that line's first beat. Prefetches look
 the same as demand requests at the port.
 
 Release events

@@ -48,8 +48,9 @@ sources of launches and AXI4-Lite transfers share these resets, so they hold
 their valid low while the reset is low.
 
 While ``s_axi_aresetn`` is low, the AXI4-Lite registers return to their
-defaults, the partitions see the default ``CONTROL`` value, and the core runs
-on. ``s_axi_aresetn`` reaches the ``axi_clk`` divider through a two-flop
+defaults, the partitions see the default ``CONTROL`` value as from a write that
+completes at the first ``axi_clk`` edge that samples the reset, and the core
+runs on. ``s_axi_aresetn`` reaches the ``axi_clk`` divider through a two-flop
 ``clk`` synchronizer. The divider is reset only while both resets are low, and
 the clock gate then passes every edge, so ``axi_clk`` runs at the ``clk`` rate
 and ``axi_phase`` is high in every cycle. The AXI4-Lite registers are held in
@@ -97,7 +98,10 @@ requested line as four beats on ``fill_valid``/``fill_data``, in request order,
 beat 0 first. Beat k holds instruction slot 2k in bits 127:0 and slot 2k+1 in
 bits 255:128. Beats of one line need not be in consecutive cycles. There is no
 ready on the fill port: the subsystem accepts a beat in any cycle. The first
-beat of a line may arrive in the cycle after the request transfer, or later.
+beat of a line may arrive in the cycle after the request transfer, or later. A
+beat belongs to the requests transferred in its own cycle or earlier. A beat
+with none of them outstanding is dropped and sets ``ERROR[0]``; a beat in the
+cycle of the only request's transfer is taken as that line's first beat.
 
 Release events
 ~~~~~~~~~~~~~~
@@ -121,7 +125,8 @@ Thread-block launch
 ~~~~~~~~~~~~~~~~~~~
 
 A launch is transferred in a cycle where ``launch_valid`` and ``launch_ready``
-are both high.
+are both high. Once ``launch_valid`` is high, the source holds it and
+``launch_data`` unchanged until the transfer.
 
 ``launch_ready`` is raised only for a launch that is offered and fits. A launch
 offered from cycle c, with a free block slot, enough free warps and no launch
@@ -129,6 +134,11 @@ still starting, sees ``launch_ready`` high in cycle c + 2. After a transfer in
 cycle t, ``launch_ready`` stays low until the block's last start command has
 left, and rises again at the earliest in cycle t + 4 + r, where r is the number
 of start rounds of the block.
+
+A launch of more than 4 x ``WARPS`` warps sees ``launch_ready`` with the same
+timing as any other (c + 2, not while a block is starting), whatever the free
+slots and warps. It starts nothing, and sets ``ERROR[1]`` two cycles after its
+transfer.
 
 Start commands leave in rounds of one warp per partition and cycle, the first
 round in cycle t + 2. The partitions are taken in turn from a start pointer, and
@@ -278,7 +288,12 @@ Outer edge:
 
 ``stat_issue`` and ``arrive_valid`` are raised from the control stage, so they
 are at the pins two cycles after the select. ``ISSUE_COUNTn`` counts an
-operation selected in cycle s from cycle s + 4.
+operation selected in cycle s from cycle s + 4. ``error_counter`` is high at
+the pin two cycles after the update that saturated.
+
+A next-line prefetch for a fetch selected in cycle f is made only if
+``prefetch_enable`` is high at the pin in f + 1, which also frees the fetch slot
+of f + 3, and again in f + 4.
 
 A partition has at most two miss requests outstanding (one per line buffer),
 so the spine keeps a two-entry queue for each partition and needs no ready.
@@ -296,7 +311,8 @@ after a reset included.
 AXI4-Lite registers
 -------------------
 
-Unmapped addresses read as zero and ignore writes. Every response is OKAY.
+Unmapped addresses read as zero and ignore writes. Address bits 1:0 are
+ignored. Every response is OKAY.
 Every writable bit lies in byte 0, so a write acts only when ``s_axi_wstrb[0]``
 is set. The protection bits are ignored. A read is taken at one ``axi_clk``
 edge and its data is returned at the next: the register is sampled in the
@@ -306,6 +322,17 @@ completes one ``axi_clk`` edge after both its address and its data have been
 taken: the register is written at that edge and ``s_axi_bvalid`` rises with it.
 A ``CONTROL`` write that completes at the edge ending ``clk`` cycle e acts on
 issue select and on the next-line prefetch from cycle e + 3.
+
+A ``WARP_LIVE`` bit is set from the cycle after its start round and cleared two
+cycles after its done at the partition pins. ``BLOCK_LIVE`` and ``BLOCK_SLOTn``
+are set two cycles after the launch transfer, with the live count at the block
+size, and the count drops, and the slot clears, four cycles after a done at the
+partition pins. A slot's live count is the block's size from its transfer, so a
+barrier waits for every warp of the block, started or not. An ``ERROR`` bit is
+set two cycles after its event (the beat at the west port, the
+``error_counter`` pulse at the partition pins, the launch transfer).
+``MISS_COUNTn`` and ``PREFETCH_COUNTn`` count a request from two cycles after it
+is at the partition pins.
 
 ======= ================ ==== ======= ==============================================
 Offset  Name             Kind Domain  Contents
@@ -428,15 +455,20 @@ Exit and block barrier
 ~~~~~~~~~~~~~~~~~~~~~~
 
 An exit instruction is issued like any other. The warp then selects nothing
-more, stops fetching and discards its younger buffer entries. Its slot is
-reported free (``done_valid``) only when all six of its counters are zero and
-it has no operation in control, allocate, the queue or a read window, and no
-fetch in flight or waiting on a line buffer.
+more, stops fetching and discards its younger buffer entries. An exit selected
+in cycle X drops the warp's fetches selected from X - 1 on. The fetch at the
+compare in X goes on and can still request its line. The exit ends the warp's
+wait on a line buffer. Its slot is reported free (``done_valid``) only when all
+six of its counters are zero and it has no operation in control, allocate, the
+queue or a read window, and no fetch in flight.
 
 A block barrier instruction is issued like any other and reports an arrival
 for the warp's block slot. The warp then selects nothing until the spine
 releases that slot. When the last warp of a block to arrive is selected in
-cycle s, every warp of the block can be selected again from cycle s + 9.
+cycle s, every warp of the block can be selected again from cycle s + 9. The
+spine sends one release a cycle. Barriers that complete in the same cycle are
+released in turn, in slot order starting after the slot released last, each a
+cycle after the one before.
 
 Meeting requests
 ----------------
@@ -453,6 +485,8 @@ in one cycle                                        held to 0 to 63
 A counter released below 0 or raised above 63       Held at 0 or 63, and ERROR bit 2 + N is set
 A release event for a warp that is not live         Applied like any other (held at 0 and
                                                     flagged)
+A release event at the pin in the cycle of its      Applied as for a warp that is not live
+warp's start
 Two warps missing on one line                       One fetch reaches the tag compare per cycle,
                                                     so the second finds the line pending and
                                                     waits on its line buffer
@@ -460,9 +494,12 @@ A miss on a line pending in a line buffer           The warp waits for the beat 
                                                     then reads the line buffer
 A third missing line while both line buffers are    The warp waits for a free line buffer and
 busy                                                fetches again
-A fill copy and a fetch on one way                  The copy write wins. The fetch goes on if
-                                                    it hits the other way or a line buffer,
-                                                    otherwise it is fetched again
+A fill copy and a fetch on one way                  The copy write wins. A fetch that hits the
+                                                    way whose row is being written, or whose
+                                                    tag read meets the copy's tag write and
+                                                    that hits no other way or line buffer, is
+                                                    fetched again. Any other fetch goes on as
+                                                    a hit or a miss
 A fill beat in the cycle of the miss request of     The beat is taken by the oldest waiting
 its buffer                                          buffer from the cycle after its request
 A buffer write and a read of one row                Never in one cycle: a written entry is
@@ -482,8 +519,17 @@ A barrier arrival and an exit in one block          Both are counted before the 
 Several warps freed in one cycle                    ``done_valid`` reports one a cycle, lowest
                                                     local warp first
 A launch and a done on one warp slot                The warp is started only after its done.
-                                                    A freed warp or block slot can be given to
-                                                    a launch from the next cycle
+                                                    A done at the partition pins in cycle y
+                                                    counts its warp as free for start rounds
+                                                    from y + 3 and for ``launch_ready`` from
+                                                    y + 4 at the earliest. The block slot of
+                                                    the block's last done counts as free for
+                                                    ``launch_ready`` from y + 5 at the
+                                                    earliest
+Block barriers that complete in one cycle           The spine sends one release a cycle, in
+                                                    slot order starting after the slot
+                                                    released last, each a cycle after the one
+                                                    before
 An AXI4-Lite write and read of one register at      The read returns the old value
 one ``axi_clk`` edge
 A write-one-to-clear and a new error event in one   The error wins and the bit stays set. The
@@ -498,7 +544,10 @@ Each cycle fetch select takes one warp of the partition. It keeps the warp
 that issued last, which is the warp selected for issue in the previous cycle,
 while that warp can fetch and has a free buffer entry, and otherwise takes the
 youngest warp, by start order, that can. A warp that waits on a line buffer, has
-exited or has no free entry takes no fetch slot.
+exited or has no free entry takes no fetch slot. A warp whose jump is written to
+the buffer in cycle X takes no fetch slot in X. A warp whose fetch misses,
+waits, is fetched again or is refused in X can still take the slot in X, and
+that fetch is dropped.
 
 A fetch selected in cycle f reads the tag and data ways in f + 1, is compared in
 f + 2 and is written to the instruction buffer at the end of f + 3, so select
@@ -510,23 +559,28 @@ A demand miss found in f + 2 takes a free line buffer, and its request is at
 the partition's ``miss_valid`` in f + 4. With the miss arbiter idle it is at
 ``fetch_req_valid`` in f + 7. When both line buffers were free and prefetch is
 enabled, fetch select takes no warp in f + 3, the next line is looked up in the
-tag ways in f + 4 and f + 5, and unless it is cached or already held its
+tag ways in f + 4 and f + 5, and unless it is cached or already held, or a
+demand miss found before the lookup ends has taken the other buffer, its
 request follows the demand request three cycles later.
 
 A fill beat at the west port in cycle b is taken by its line buffer in b + 3. A
 warp that waits for that beat can be fetched again from b + 4, so its
 instruction can be selected in b + 8 and reach ``issue_op`` in b + 12. A full
 line buffer is copied into a way one slot per cycle over 8 cycles, starting two
-cycles after its last beat is taken. Until the copy ends, the line is read from
-the line buffer.
+cycles after its last beat is taken. Copies run one at a time. A buffer that
+fills while the other buffer's copy runs starts its copy two cycles after that
+copy's last row. Until the copy ends, the line is read from the line buffer. The
+buffer is free, and no longer holds the line, from the cycle after the copy's
+last row.
 
 L0 replacement
 --------------
 
 Each partition's L0 holds 64 lines in 32 sets of two ways. The set is line
 address bits 4:0. A line is installed in an invalid way of its set, otherwise
-in the way used less recently (a hit or an install counts as a use), and that
-way's valid bit is cleared when its copy starts. A line is requested from the
+in the way used less recently. The victim is chosen, and its valid bit cleared,
+in the cycle before the first row is written. An install counts as a use at its
+last row, a hit at its compare. A line is requested from the
 L1 only when it is in neither way of its set and in no line buffer. A line that
 has been filled is therefore requested again only after another line of its set
 has replaced it, or after a core reset. The next-line prefetch keeps the same
@@ -536,5 +590,7 @@ Single-warp rate
 ----------------
 
 A warp's entries are counted from its fetch select until the cycle after its
-select, so one warp alone issues at most four instructions in five cycles. Two
-or more warps with buffered work reach one instruction per cycle.
+select, so one warp alone issues at most four instructions in five cycles. Fetch
+follows the issuing warp, so with few warps the others' buffers can run dry. On
+straight code held in the L0, two warps issue about 0.91 instructions per cycle
+and three to eight warps 0.95 to 0.98.

@@ -271,7 +271,10 @@ Miss arbiter
 Each partition's one-cycle miss requests enter a two-entry queue in the spine.
 The queue cannot overflow because a partition has at most two requests
 outstanding. A round-robin arbiter over the four queues offers one request per
-cycle on ``fetch_req``. An eight-entry order FIFO records the partition of each
+cycle on ``fetch_req``. It picks a request round robin, from the partition
+after the one picked last, as soon as the register behind ``fetch_req`` has
+room, and a request queued later does not overtake it. A miss at the partition
+pins in cycle m is at ``fetch_req_valid`` in m + 3 when the arbiter is idle. An eight-entry order FIFO records the partition of each
 transferred request, and fill beats go to the partition at its head, four beats
 to a line. A beat that arrives with the FIFO empty is dropped and sets a sticky
 error bit.
@@ -305,15 +308,17 @@ The spine picks free warps, numbers them across the partitions and sends one
 start command per partition per cycle, with the local warp and the block slot.
 The start PC reaches all four partitions on one common 51-bit bus.
 
-Each slot counts its live warps and barrier arrivals. When the arrivals reach
-the live count, the spine releases that slot's barrier in all four partitions.
+Each slot counts its live warps and barrier arrivals. A slot's live count is
+the block's size from its transfer, so a barrier waits for every warp of the
+block, started or not. When the arrivals reach the live count, the spine releases that slot's barrier in all four partitions.
 An exit lowers the live count, which can also complete a barrier, and the slot
 is freed with its last warp. Where requests meet, we fix the order as follows.
 
 * An exit and an arrival of one block in the same cycle are both counted
   before the comparison.
-* A slot or warp freed in a cycle can be given to a launch from the next
-  cycle.
+* A freed slot or warp can be given to a launch a few cycles after its done,
+  as Plainview-ISU interface, Meeting requests, counts them from the partition
+  pins.
 * Done, arrival and release reports from different partitions in one cycle
   are all applied in that cycle.
 
@@ -575,26 +580,27 @@ The targets are at most 595 ps from the ``clk`` port to any flop or macro clock
 pin (714 ps behind the AXI4-Lite divider) and at most 100 ps of flat skew
 across all sinks. We split them as follows.
 
-=========================================== ============ ========= ============
-Sinks                                       Budget (ps)  Spread    Measured
-=========================================== ============ ========= ============
-Partition clock pins, from the ``clk`` port 220          ±10       not measured
-Partition sinks, from the partition pin     280          ±30       not measured
-Partition flops, from the ``clk`` port      500          ±40       not measured
-L0 data ways (2 per partition)              500          ±40       not measured
-L0 tag ways (2 per partition)               500          ±40       not measured
-Buffer macros (2 per partition)             500          ±40       not measured
-Spine and west port registers               500          ±30       not measured
-AXI4-Lite registers                         500          ±30       not measured
-=========================================== ============ ========= ============
+=========================================== ============ =========
+Sinks                                       Budget (ps)  Spread
+=========================================== ============ =========
+Partition clock pins, from the ``clk`` port 220          ±10
+Partition sinks, from the partition pin     280          ±30
+Partition flops, from the ``clk`` port      500          ±40
+L0 data ways (2 per partition)              500          ±40
+L0 tag ways (2 per partition)               500          ±40
+Buffer macros (2 per partition)             500          ±40
+Spine and west port registers               500          ±30
+AXI4-Lite registers                         500          ±30
+=========================================== ============ =========
 
 All sinks then lie between 460 and 540 ps. That is 80 ps of skew against the
 100 ps limit, and 55 ps of margin against 595 ps. The remaining 20 ps of skew
 covers the mirrored pair and extraction. The AXI4-Lite registers could take 714
 ps by their limit, but the flat skew limit keeps them in the same window.
 
-The measured column is filled in for each partition and each of the 24 macros
-once the first clock tree is built. The macros have typical-only Liberty views.
+This is the first budget. The windows that replaced it, and the measured
+latency of every partition and of each of the 24 macros, are in Plainview-ISU
+clock budget, Budget and Both levels. The macros have typical-only Liberty views.
 Their clock-pin load (25 fF) and all macro latencies are therefore estimates,
 and timing gives these instances a 10% derate. The read access of a
 ``fakeram_256x128`` is 218 ps in its typical view, or about 240 ps with that

@@ -45,7 +45,7 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Issue rate, workload (per partition per 1,000 cycles) | at least 950 | 950 | isu_top r11, r17 (bench run `workload`) |
+| Issue rate per partition per 1,000 cycles, over 8,000 cycles of the bench's `workload` run: `WARPS` = 12 warps in each partition, all running, on one 198-instruction loop held in the L0 with three jumps, stall counts of 0 to 4 (mostly 1), 0 to 3 sources, 3% variable-latency loads and stores whose write barriers the bench releases 10 to 50 cycles after issue, 2% fixed-latency write barriers released 2 to 8 cycles after issue, each waited on 1 to 10 instructions later | at least 950 | 950 | isu_top r11, r17 (bench run `workload`) |
 | Bench runs on the RTL, and on both netlists from four starts | all pass | 12 of 12, 3 of 3 in the second bench and 3 of 3 in the partition bench; gate level 24 of 24 at each level | isu_top r11, r17, `runs/verif_mutants.rst` |
 | Line and branch coverage | 90% | 99.8% lines, 99.8% branches | isu_top r11 |
 | Model against RTL at the ports of `isu_top`, cycle by cycle | no mismatch | 0 of 3 x 4,200 cycles differ; in the main bench, 4,200 and 28,800 cycles match | `runs/model_compare.rst`, isu_top r09 |
@@ -59,7 +59,7 @@ views and are estimates.
 | Partition DRC, LVS, router markers, electrical | clean | pass (DRC on 98 of 176 windows in five draws) | r14, r16, r17 |
 | Partition IR drop | 0.5% | 0.32% VDD, 0.30% VSS | r14, r17 |
 | Partition power, workload, TT (estimate) | | 48.4 mW | r14, r17 |
-| Partition clock latency from its pin / skew, SS | 280 ps budget | 217.7 ps mean / 30.3 ps | r14 (routed report) |
+| Partition sinks' clock latency from the partition pin, SS | 180 to 215 ps (Plainview-ISU clock budget, Budget) | 182.2 to 213.8 ps; skew inside the partition 30.3 ps | f10; r14 (routed report) |
 | Top setup / hold, sign-off, func, SS, TT, FF | 0 ps | +41.7 ps / +10.4 ps | isu_top r11 |
 | Top setup / hold, sign-off, shift | 0 ps | +79.6 ps / +10.4 ps | isu_top r11 |
 | Top global route overflow / router markers | 0 / 0 | 0 / 0 | isu_top r10, r11 |
