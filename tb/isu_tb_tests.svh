@@ -991,6 +991,10 @@
     longint limit;
     bit done;
     memory_auto = 1'b0;
+    // Light execution busy varies each store's phase against the stream. Without it the stores of
+    // the lowest role locked to one phase, which the design's start state chose, and from some
+    // start states only 4 of 20 stayed queued 10 cycles past their exit.
+    busy_mode = BUSY_LIGHT;
     core_reset(6);
     wait_cycles(10);
     for (int role = 1; role < warps_per_partition; role++) begin
@@ -1065,6 +1069,7 @@
       wait_cycles(10);
     end
     memory_auto = 1'b1;
+    busy_mode = BUSY_OFF;
   endtask
 
   task automatic test_exit_reuse();
