@@ -21,25 +21,28 @@ Budget
 A partition is one hardened layout, so its tree and the latency of each of its
 sinks from its clock pin are the same in all four copies. Only the arrival at
 each copy's clock pin differs. The windows below are set around the tree as
-built and measured by flat run f10 (isu_top r10 with the partition r14), at SS
+built by isu_top r10 and the partition r14. The measured column is flat run
+f12 (isu_top r13 with the partition r19, whose databases equal r14's), at SS
 and midway between the early and the late arrival.
 
 =========================================== ============ =================
-Sinks                                       Window (ps)  f10, SS (ps)
+Sinks                                       Window (ps)  f12, SS (ps)
 =========================================== ============ =================
-Partition clock pins, from the ``clk`` port 255 to 275   261.6 to 270.4
-Partition sinks, from the partition pin     180 to 215   182.2 to 213.8
-Partition flops and memories, from the port 435 to 490   445.1 to 482.9
-Spine registers                             420 to 460   422.3 to 453.3
-AXI4-Lite registers                         445 to 470   452.7 to 458.7
+Partition clock pins, from the ``clk`` port 255 to 275   257.9 to 261.2
+Partition sinks, from the partition pin     180 to 215   182.1 to 213.7
+Partition flops and memories, from the port 435 to 490   441.3 to 473.6
+Spine registers                             420 to 460   449.6 to 478.2
+AXI4-Lite registers                         445 to 470   454.7 to 461.6
 =========================================== ============ =================
 
 The partition window is the sum of the pin window and the window inside the
 partition. Every sink then lies between 420 and 490 ps, a spread of 70 ps,
 which leaves 30 ps of the 100 ps skew limit for the difference between the
-runs of the flow and for the chip's own variation. The insertion limit is
-counted at the late arrival, which f10 puts at 1.066 times the midway figure
-for the latest sink (514.9 ps against 482.9 ps). A sink at 490 ps would
+runs of the flow and for the chip's own variation. In f12 the spine
+registers' late end lies 18 ps above their window, and every sink still lies
+between 441.3 and 478.2 ps (36.9 ps of skew). The insertion limit is counted
+at the late arrival, which f12 puts at 1.065 times the midway figure for the
+latest sink (509.5 ps against 478.2 ps). A sink at 490 ps would
 arrive at about 522 ps, 73 ps under the 595 ps limit. The ``axi_clk`` sinks
 have 714 ps, so their margin is larger still.
 
@@ -49,15 +52,17 @@ trunk of ``BUFx12`` cells takes about 260 to 270 ps to the partition pins, 40 ps
 more than planned, while the partition's tree is about 70 ps shorter than
 planned. The spine and the AXI4-Lite registers are
 balanced at the clock-tree stage against the mean of the partition flops, with
-placement parasitics, and routing leaves the spine registers about 20 ps
-earlier than that estimate (f10).
+placement parasitics. Routing left the spine registers about 20 ps earlier
+than that estimate in f10 and about 10 ps earlier in f12 (mean 460.2 ps
+against 469.6 ps).
 
 East and west
 ~~~~~~~~~~~~~
 
 The trunk splits at the midpoint between the west and the east pins, and both
 branches carry the same buffers and about 80 um of M4. The west pins are still
-clocked later than the east ones, by 15.8 ps in f09 and 8.7 ps in f10, because
+clocked later than the east ones, by 15.8 ps in f09, 8.7 ps in f10 and 3.3 ps
+in f12, because
 the west branch carries more coupling capacitance. Extraction counts it as
 load, since the flow times no crosstalk.
 
@@ -69,6 +74,9 @@ load, since the flow times no crosstalk.
   the difference is coupling to one spine signal net (``net3216``), which the
   router laid on the next M4 track for 23 um. The clock net from the port to
   the spine root also runs on the next track for 12.6 um (x = 80.9 to 93.5 um).
+
+These wires were read on isu_top r10's layout; those of isu_top r13 were not
+read.
 
 A non-default rule with double spacing on the trunk nets would remove the
 rest. It was not tried.
@@ -114,7 +122,7 @@ that the partition's SDC assumes, which brings the clock to the input of the
 root buffer (``clkbuf_0_clk``) about 21 ps after the port at SS. Flat, the
 top's own buffer drives the pin. The window for the partition's sinks is the
 one of the Budget table, 180 to 215 ps from the partition pin, where the flat
-run measures them (182.2 to 213.8 ps at SS in f10).
+run measures them (182.1 to 213.7 ps at SS in f12).
 
 The memories lie 4 to 17 ps after the flops' mean at SS, within the spread of
 the flops themselves. The skew over all 7,004 sinks is 26.4 ps at SS and 18.7
@@ -128,8 +136,8 @@ below).
 Both levels
 -----------
 
-Measured by flat run f10: the top rebuilt as isu_top r10, after both its ECO
-rounds, with the views of the partition r14 in all four places. Latencies
+Measured by flat run f12: the top rebuilt as isu_top r13, after its three ECO
+rounds, with the views of the partition r19 in all four places. Latencies
 count from the ``clk`` port. The tables are printed by
 ``tests/targets/clock_table.py`` from the run's ``func_slow`` and
 ``func_fast`` folders.
@@ -137,61 +145,60 @@ count from the ``clk`` port. The tables are printed by
 ======================== =========== ====================== ======================
 Sinks                    Budget (ps) SS (ps)                FF (ps)
 ======================== =========== ====================== ======================
-``u_subcore0`` clock pin 255 to 275  270.3                  168.9
-``u_subcore1`` clock pin 255 to 275  261.6                  161.7
-``u_subcore2`` clock pin 255 to 275  270.4                  169.0
-``u_subcore3`` clock pin 255 to 275  261.8                  161.8
-``u_subcore0`` flops     435 to 490  467.1 (452.5 to 482.8) 289.3 (277.6 to 300.9)
-``u_subcore1`` flops     435 to 490  459.7 (445.1 to 475.4) 282.9 (271.3 to 294.5)
-``u_subcore2`` flops     435 to 490  467.2 (452.7 to 482.9) 289.4 (277.7 to 301.0)
-``u_subcore3`` flops     435 to 490  459.9 (445.3 to 475.6) 283.1 (271.4 to 294.6)
-Spine registers (2,770)  420 to 460  438.1 (422.3 to 453.3) 258.6 (247.5 to 271.7)
-AXI4-Lite registers (78) 445 to 470  455.5 (452.7 to 458.7) 258.8 (256.1 to 261.9)
+``u_subcore0`` clock pin 255 to 275  261.2                  158.2
+``u_subcore1`` clock pin 255 to 275  257.9                  156.2
+``u_subcore2`` clock pin 255 to 275  261.1                  158.1
+``u_subcore3`` clock pin 255 to 275  258.1                  156.3
+``u_subcore0`` flops     435 to 490  457.9 (443.3 to 473.6) 278.6 (266.9 to 290.2)
+``u_subcore1`` flops     435 to 490  455.9 (441.3 to 471.6) 277.4 (265.8 to 289.0)
+``u_subcore2`` flops     435 to 490  457.7 (443.2 to 473.4) 278.4 (266.8 to 290.0)
+``u_subcore3`` flops     435 to 490  456.1 (441.6 to 471.8) 277.6 (266.0 to 289.2)
+Spine registers (2,770)  420 to 460  460.2 (449.6 to 478.2) 271.5 (264.9 to 285.6)
+AXI4-Lite registers (78) 445 to 470  458.5 (454.7 to 461.6) 263.5 (259.8 to 266.4)
 ======================== =========== ====================== ======================
 
-The 24 memories, at SS, each against the partition window:
+Memory clock pins at SS (ps):
 
 ==================================== ============== ============== ============== ==============
 Memory clock pin                     ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
 ==================================== ============== ============== ============== ==============
-``u_l0_cache.u_data_way0.u_ram/clk`` 480.0          472.6          480.2          472.8
-``u_l0_cache.u_data_way1.u_ram/clk`` 468.5          461.1          468.6          461.3
-``u_l0_cache.u_tag_way0.u_ram/clk``  480.8          473.4          481.0          473.6
-``u_l0_cache.u_tag_way1.u_ram/clk``  470.1          462.7          470.3          462.9
-``u_ram_high.u_macro/rclk, wclk``    477.0, 477.4   469.6, 469.9   477.2, 477.5   469.8, 470.1
-``u_ram_low.u_macro/rclk, wclk``     474.9, 475.1   467.5, 467.6   475.0, 475.2   467.7, 467.8
+``u_l0_cache.u_data_way0.u_ram/clk`` 470.8          468.8          470.6          469.0
+``u_l0_cache.u_data_way1.u_ram/clk`` 459.3          457.3          459.1          457.5
+``u_l0_cache.u_tag_way0.u_ram/clk``  471.6          469.6          471.5          469.9
+``u_l0_cache.u_tag_way1.u_ram/clk``  460.9          459.0          460.8          459.2
+``u_ram_high.u_macro/rclk, wclk``    467.8, 468.1   465.8, 466.2   467.7, 468.0   466.1, 466.4
+``u_ram_low.u_macro/rclk, wclk``     465.6, 465.8   463.7, 463.9   465.5, 465.7   463.9, 464.1
 ==================================== ============== ============== ============== ==============
 
-And at FF:
+Memory clock pins at FF (ps):
 
 ==================================== ============== ============== ============== ==============
 Memory clock pin                     ``u_subcore0`` ``u_subcore1`` ``u_subcore2`` ``u_subcore3``
 ==================================== ============== ============== ============== ==============
-``u_l0_cache.u_data_way0.u_ram/clk`` 297.0          290.6          297.1          290.8
-``u_l0_cache.u_data_way1.u_ram/clk`` 288.2          281.8          288.3          282.0
-``u_l0_cache.u_tag_way0.u_ram/clk``  297.3          290.9          297.4          291.1
-``u_l0_cache.u_tag_way1.u_ram/clk``  288.7          282.4          288.8          282.5
-``u_ram_high.u_macro/rclk, wclk``    293.3, 293.6   287.0, 287.3   293.5, 293.8   287.1, 287.4
-``u_ram_low.u_macro/rclk, wclk``     290.3, 290.5   284.0, 284.2   290.5, 290.7   284.2, 284.4
+``u_l0_cache.u_data_way0.u_ram/clk`` 286.3          285.1          286.1          285.3
+``u_l0_cache.u_data_way1.u_ram/clk`` 277.5          276.3          277.3          276.5
+``u_l0_cache.u_tag_way0.u_ram/clk``  286.6          285.4          286.5          285.6
+``u_l0_cache.u_tag_way1.u_ram/clk``  278.0          276.9          277.9          277.1
+``u_ram_high.u_macro/rclk, wclk``    282.6, 282.9   281.5, 281.8   282.5, 282.8   281.7, 282.0
+``u_ram_low.u_macro/rclk, wclk``     279.6, 279.8   278.5, 278.7   279.5, 279.7   278.7, 278.9
 ==================================== ============== ============== ============== ==============
 
-Against the targets, with the same figures of f09 (isu_top r08) before the
-tree's changes:
+Against the targets, with the same figures of f10 (isu_top r10 and r11):
 
 =================================== ============== ============== ==========
-Figure                              f09, SS / FF   f10, SS / FF   Limit
+Figure                              f10, SS / FF   f12, SS / FF   Limit
 =================================== ============== ============== ==========
-Insertion, latest ``clk`` sink      518.7 / 321.3  514.9 / 320.5  595 ps
-Insertion, latest ``axi_clk`` sink  546.7 / 311.1  488.7 / 278.3  714 ps
-Skew over all 30,864 sinks          82.8 / 48.1    60.7 / 53.5    100 ps
-AXI4-Lite registers, mean           510.2 / 289.6  455.5 / 258.8
-Spine registers, mean               447.1 / 264.9  438.1 / 258.6
+Insertion, latest ``clk`` sink      514.9 / 320.5  509.5 / 309.2  595 ps
+Insertion, latest ``axi_clk`` sink  488.7 / 278.3  491.5 / 283.1  714 ps
+Skew over all 30,864 sinks          60.7 / 53.5    36.9 / 30.4    100 ps
+AXI4-Lite registers, mean           455.5 / 258.8  458.5 / 263.5
+Spine registers, mean               438.1 / 258.6  460.2 / 271.5
 =================================== ============== ============== ==========
 
-Both targets are met at both corners. The latest ``clk`` sink is a line
-buffer flop of ``u_subcore2`` (``u_fetch.u_miss.data[1][388]`` at SS), and
-the skew at SS runs from the spine register ``u_block_slots.arrive_count_q[0][19]``
-at 422.3 ps to that flop at 482.9 ps.
+Both targets are met at both corners. The latest ``clk`` sink at SS is the
+west fill register ``u_fill_router.fill_data_west[206]`` at 478.2 ps, and the
+skew at SS runs from the partition flop ``u_subcore1/u_counters.value[2][78]``
+at 441.3 ps to it.
 
 Up to isu_top r08 the AXI4-Lite registers were clocked 63 ps after the spine
 registers and set the skew. The flow balanced their root against the mean of
@@ -202,6 +209,5 @@ input and the gate's own delay make 205.2 ps at SS. The mean was read 44 ps
 short, and about two delay buffers too many went on the root. From isu_top r10 the
 flow counts the ``axi_clk`` latencies from the gate's output within their own
 clock and adds the true arrival there (``flow/isu_top/clock_report.tcl``). The
-registers now lie between the spine registers and the partition flops, and
-the skew is set by the spine registers, which routing leaves about 20 ps
-earlier than the clock-tree stage estimated them.
+registers now lie close to the spine registers' mean (f12: 458.5 ps against
+460.2 ps at SS).

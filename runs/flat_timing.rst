@@ -395,3 +395,27 @@ skew of 60.7 ps at SS runs from the spine register
 registers, which set the skew in f09, now lie at 452.7 to 458.7 ps
 (Plainview-ISU clock budget). ``scan_en`` edges at the shift clock: setup
 +4,985.3 ps and hold +99.8 ps at SS, +5,378.8 ps and +69.6 ps at FF.
+
+f12: isu_top r13 with the partition r19
+---------------------------------------
+
+``make flat-sta``, ``make scan-enable-sta`` and ``make scan-enable-sta-bad`` on
+isu_top r13, the layout of the start-pointer change, after its three ECO
+rounds (``runs/r19_launch_pointer_build.rst``). Every item passed, and the held
+case found no path. The column across the pins was not read for this run.
+
+===== ====== ============ ========== ================== ==========
+Mode  Corner Setup (ps)   Hold (ps)  Insertion (ps)     Skew (ps)
+===== ====== ============ ========== ================== ==========
+func  SS     +23.0        +18.2      509.5 (595)        36.9
+func  FF     +146.3       +11.8      309.2 (595)        30.4
+shift SS     +98.1        +18.2
+shift FF     +144.8       +11.8
+===== ====== ============ ========== ================== ==========
+
+The latest ``axi_clk`` sink arrives at 491.5 ps at SS (283.1 ps at FF). The
+skew of 36.9 ps at SS runs from the partition flop
+``u_subcore1/u_counters.value[2][78]`` at 441.3 ps to the west fill register
+``u_fill_router.fill_data_west[206]`` at 478.2 ps. ``scan_en`` edges at the
+shift clock: setup +5,085.4 ps and hold +18.6 ps at SS, +5,431.5 ps and
++18.0 ps at FF.

@@ -31,6 +31,7 @@ r15   repeat of r14, release PASS  +23.1     0         +9.2         0          0
 r16   r15 on a new machine, PASS   +23.1     0         +9.2         0          0     6,383           not recorded      not recorded
 r17   r16's layout, outline goal   +23.1     0         +9.2         0          0     6,383           as r14            as r14
 r18   release build, release PASS  +23.1     0         +9.2         0          0     6,383           as r14            as r14
+r19   pointer build, release PASS  +23.1     0         +9.2         0          0     6,383           as r14            as r14
 ===== ============================ ========= ========= ============ ========== ===== =============== ================= ===========
 
 The two area columns count different things. Cell area is the standard cells
@@ -91,6 +92,7 @@ isu_top r09  r08 again, release PASS          +39.2     0         +10.7 shift  0
 isu_top r10  strip feed, axi_clk, IR fail     passed    0         passed       0          n/a    2,419           17,944
 isu_top r11  VSS strip ECO, release PASS      +41.7     0         +10.4 shift  0          0      2,419           17,944
 isu_top r12  release build, release PASS      +41.7     0         +10.4 shift  0          0      2,419           17,944
+isu_top r13  pointer build, release PASS      +43.4     0         +10.8 shift  0          0      2,412           17,906
 ============ ================================ ========= ========= ============ ========== ====== =============== ======
 
 Cell area and cells count the spine's standard cells and the port buffers,
@@ -122,4 +124,8 @@ sign-off, is ``isu_top_r10_strips_and_clock.rst``. ``isu_top_final.png`` now
 shows isu_top r10, and ``isu_top_strip_r08.png`` and ``isu_top_strip_r10.png``
 (``make top-picture-strip``) the south port strip's supply layers before and
 after. The release build, in which isu_top r12 rebuilt r11's databases bit
-for bit and passed its whole run, is ``r18_release_build.rst``.
+for bit and passed its whole run, is ``r18_release_build.rst``. The build of the
+start-pointer change, in which r19 rebuilt the partition's databases bit for
+bit and isu_top r13 laid out the changed spine and passed its whole run, is
+``r19_launch_pointer_build.rst``; ``isu_top_floorplan.png``,
+``isu_top_placed.png`` and ``isu_top_final.png`` now show isu_top r13.

@@ -10,70 +10,66 @@ instruction cache, buffers four instructions per warp and issues one warp
 instruction per cycle. Dependencies come from control fields that the compiler
 sets in every instruction, with no hardware scoreboard.
 
-Both levels are **signed off**, and release 1.0 is commit `7fc1b00`
-(Plainview-ISU release 1.0, in `doc/`). One uninterrupted
-`make signoff` of that commit in a clean clone, with an empty build folder, on
-eight threads, rebuilt both levels from the RTL to GDS in 5 h 24 min and
-passed every step: `SIGNOFF PASS isu_subcore` with the release bars (r18, 29
-checks, the specification's lock compared), `SIGNOFF PASS isu_top` with the
-release bars (isu_top r12, 30 checks, with r18 as its level below),
-the flat run across both levels (f11), the `scan_en` timing, the scan flush,
-the target checks and the hand-off views, and each project check failed on its
-planted faults. Its routed databases equal, bit for bit, those of the layouts
-signed off before: the partition r14 (judged again by r15 to r17) and the top
-of isu_top r11 (isu_top r10's layout with its three scripted ECO rounds).
-The earlier layouts r10 and isu_top r05, signed off by runs r13 and isu_top
-r07, were built from a synthesis of the RTL before its last, assertion-only
-change and cannot be rebuilt from the committed files (run r14).
+Both levels are **signed off**, and release 1.1 is commit `8e2adba`
+(Plainview-ISU release 1.1, in `doc/`). Its build, in steps in one clean clone
+on eight threads (`runs/r19_launch_pointer_build.rst`), rebuilt the partition
+from the RTL with every database equal, bit for bit, to those signed off
+before (r14 to r18), laid out the top again with the warp launch's start
+pointer mended (isu_top r13), and passed `SIGNOFF PASS isu_subcore` with the
+release bars (r19, 29 checks, the specification's lock compared), `SIGNOFF
+PASS isu_top` with the release bars (isu_top r13, 30 checks, with r19 as its
+level below), the flat run across both levels (f12), the `scan_en` timing,
+the scan flush, the target checks and the hand-off views, and each project
+check failed on its planted faults. The first partition sign-off of that
+build failed gatesim on a guard of the bench's own (below, Open items). A
+`make signoff` of `8e2adba` in one piece was not run; the release build of
+release 1.0 (`7fc1b00`, r18, `runs/r18_release_build.rst`) was one.
 
 ![isu_top routed: four partitions around the spine](runs/isu_top_final.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The release build of
-`7fc1b00` (r18, isu_top r12 and f11, `runs/r18_release_build.rst`) rebuilt
-the same databases and gave the same sign-off, flat, scan and target-check
-figures, so the rows stand for release 1.0. The partition's layout
-figures were made on commits up to `0a2487e` (r14, r15) and stand for r16 and
-r17, which rebuilt and judged the same databases. The top's come from
-isu_top r10 and r11 (layout flow `72c652a`, ECO round and sign-off `df495c7`)
-and flat run f10, and the partition bench from `d6db566`. Run names refer to
-the records under `runs/` (r01 to r17 for the partition, isu_top r01 to r11
-for the top, f01 to f10 for flat timing).
+Figures come from the runs named in the last column. The partition's layout
+figures were made on commits up to `0a2487e` (r14, r15) and stand for r16 to
+r19, which rebuilt and judged the same databases. The top's come from isu_top
+r13 and flat run f12 (layout `170eb79`, sign-off `8e2adba`), and the partition
+bench from `d6db566`. Run names refer to the records under `runs/` (r01 to r19
+for the partition, isu_top r01 to r13 for the top, f01 to f12 for flat
+timing).
 Figures that pass through the memories rest on their typical-only Liberty
 views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Issue rate per partition per 1,000 cycles, over 8,000 cycles of the bench's `workload` run: `WARPS` = 12 warps in each partition, all running, on one 198-instruction loop held in the L0 with three jumps, stall counts of 0 to 4 (mostly 1), 0 to 3 sources, 3% variable-latency loads and stores whose write barriers the bench releases 10 to 50 cycles after issue, 2% fixed-latency write barriers released 2 to 8 cycles after issue, each waited on 1 to 10 instructions later | at least 950 | 950 | isu_top r11, r17 (bench run `workload`) |
-| Bench runs on the RTL, and on both netlists from four starts | all pass | 12 of 12, 3 of 3 in the second bench and 3 of 3 in the partition bench; gate level 24 of 24 at each level | isu_top r11, r17, `runs/verif_mutants.rst` |
-| Line and branch coverage | 90% | 99.8% lines, 99.8% branches | isu_top r11 |
+| Issue rate per partition per 1,000 cycles, over 8,000 cycles of the bench's `workload` run: `WARPS` = 12 warps in each partition, all running, on one 198-instruction loop held in the L0 with three jumps, stall counts of 0 to 4 (mostly 1), 0 to 3 sources, 3% variable-latency loads and stores whose write barriers the bench releases 10 to 50 cycles after issue, 2% fixed-latency write barriers released 2 to 8 cycles after issue, each waited on 1 to 10 instructions later | at least 950 | 950 | isu_top r13, r19 (bench run `workload`) |
+| Bench runs on the RTL, and on both netlists from four starts | all pass | 12 of 12, 3 of 3 in the second bench and 3 of 3 in the partition bench; gate level 24 of 24 at each level | isu_top r13, r19, `runs/verif_mutants.rst` |
+| Line and branch coverage | 90% | 99.8% lines, 99.8% branches | isu_top r13 |
 | Model against RTL at the ports of `isu_top`, cycle by cycle | no mismatch | 0 of 3 x 4,200 cycles differ; in the main bench, 4,200 and 28,800 cycles match | `runs/model_compare.rst`, isu_top r09 |
-| Mutants caught at the top, main bench alone (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | isu_top r11 |
-| Mutants caught at the partition, main bench alone (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 16 of 20, and 17 of 20 with the partition bench | r17, `runs/verif_mutants.rst` |
+| Mutants caught at the top, main bench alone (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | isu_top r13 |
+| Mutants caught at the partition, main bench alone (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 16 of 20, and 17 of 20 with the partition bench (r19: 29 of 30 / 17 of 20 over both benches, survivors 2, 92, 101, 110) | r17, r19, `runs/verif_mutants.rst` |
 | Partition cells at synthesis, `WARPS` = 12 | at most 72,000 | 42,923, the plan's figure (Plainview-ISU plan, Size) | r14, r17 |
 | Spine cells at synthesis | planned 14,000 | 14,033 | isu_top r01 |
 | Partition outline | about 1.5:1, 53% at synthesis | 159.894 x 106.92 um die, 1.50:1, 52.93% | `runs/targets.rst` |
-| Frozen outline, die area | at most 17,100 um2 partition, 90,100 um2 top | 17,095.9 um2, 90,040.2 um2 | r17, isu_top r11 |
-| Partition setup / hold, extracted, both modes, SS, TT, FF | 0 ps | +23.1 ps / +9.2 ps | r14, r17 |
-| Partition DRC, LVS, router markers, electrical | clean | pass (DRC on 98 of 176 windows in five draws) | r14, r16, r17 |
-| Partition IR drop | 0.5% | 0.32% VDD, 0.30% VSS | r14, r17 |
-| Partition power, workload, TT (estimate) | | 48.4 mW | r14, r17 |
-| Partition sinks' clock latency from the partition pin, SS | 180 to 215 ps (Plainview-ISU clock budget, Budget) | 182.2 to 213.8 ps; skew inside the partition 30.3 ps | f10; r14 (routed report) |
-| Top setup / hold, sign-off, func, SS, TT, FF | 0 ps | +41.7 ps / +10.4 ps | isu_top r11 |
-| Top setup / hold, sign-off, shift | 0 ps | +79.6 ps / +10.4 ps | isu_top r11 |
-| Top global route overflow / router markers | 0 / 0 | 0 / 0 | isu_top r10, r11 |
-| Top DRC, LVS | clean | pass (185 of 924 windows, as sign-off draws them, and 372 in four draws, no judged marker and no M8 spacing marker) | isu_top r11, r12, `runs/r18_release_build.rst` |
-| Top IR drop, fed at 182 bumps on M9 | 1.5% | 1.05% VDD, 1.32% VSS | isu_top r11 |
-| IR drop of both levels together | 2% | 1.37% VDD, 1.62% VSS | r17 and isu_top r11, `make target-checks` |
+| Frozen outline, die area | at most 17,100 um2 partition, 90,100 um2 top | 17,095.9 um2, 90,040.2 um2 | r17, isu_top r13 |
+| Partition setup / hold, extracted, both modes, SS, TT, FF | 0 ps | +23.1 ps / +9.2 ps | r14, r19 |
+| Partition DRC, LVS, router markers, electrical | clean | pass (DRC on 98 of 176 windows in five draws) | r14, r16, r19 |
+| Partition IR drop | 0.5% | 0.32% VDD, 0.30% VSS | r14, r19 |
+| Partition power, workload, TT (estimate) | | 48.4 mW | r14, r19 |
+| Partition sinks' clock latency from the partition pin, SS | 180 to 215 ps (Plainview-ISU clock budget, Budget) | 182.1 to 213.7 ps; skew inside the partition 30.3 ps | f12; r14 (routed report) |
+| Top setup / hold, sign-off, func, SS, TT, FF | 0 ps | +43.4 ps / +11.2 ps | isu_top r13 |
+| Top setup / hold, sign-off, shift | 0 ps | +98.8 ps / +10.8 ps | isu_top r13 |
+| Top global route overflow / router markers | 0 / 0 | 0 / 0 | isu_top r13 |
+| Top DRC, LVS | clean | pass (185 of 924 windows, as sign-off draws them, no judged marker and no M8 spacing marker) | isu_top r13 |
+| Top IR drop, fed at 182 bumps on M9 | 1.5% | 1.05% VDD, 1.32% VSS | isu_top r13 |
+| IR drop of both levels together | 2% | 1.37% VDD, 1.62% VSS | r19 and isu_top r13, `make target-checks` |
 | Channel between partitions of a row | at most 10 um | 0.378 um | `runs/targets.rst` |
 | Spine height | about 60 um | 61.56 um | isu_top r02 |
-| Flat setup / hold, extracted, both levels, func / shift, SS and FF | 0 ps | +16.3 / +11.8 ps, +77.2 / +11.8 ps | f10 |
-| Insertion delay from `clk` / flat skew, SS | 595 ps (714 behind the divider) / 100 ps | 514.9 ps (488.7 ps behind it) / 60.7 ps, against 518.7 (546.7) / 82.8 ps before (f09) | f10 |
-| `scan_en` edges at the shift clock, flat, setup / hold, SS and FF | 0 ps | +4,985 / +69.6 ps | f10 |
-| SLVT share | at most 25% per level | 12.7% partition, 11.5% spine | r17 and isu_top r11, `make target-checks` |
-| Hold buffers | under 10% of cell area per level | 2.8% partition, 7.5% spine | r17 and isu_top r11, `make target-checks` |
-| Scan chains flushed, routed netlists | every bit at `scan_out` | 8 of 8 chains, 3,852 and 3,856 flops | isu_top r11 (`make scan-shift`), `runs/scan_shift.rst` |
+| Flat setup / hold, extracted, both levels, func / shift, SS and FF | 0 ps | +23.0 / +11.8 ps, +98.1 / +11.8 ps | f12 |
+| Insertion delay from `clk` / flat skew, SS | 595 ps (714 behind the divider) / 100 ps | 509.5 ps (491.5 ps behind it) / 36.9 ps | f12 |
+| `scan_en` edges at the shift clock, flat, setup / hold, SS and FF | 0 ps | +5,085 / +18.0 ps | f12 |
+| SLVT share | at most 25% per level | 12.7% partition, 7.5% spine | r19 and isu_top r13, `make target-checks` |
+| Hold buffers | under 10% of cell area per level | 2.8% partition, 7.8% spine | r19 and isu_top r13, `make target-checks` |
+| Scan chains flushed, routed netlists | every bit at `scan_out` | 8 of 8 chains, 3,852 and 3,856 flops | isu_top r13 (`make scan-shift`), `runs/scan_shift.rst` |
 | Four-state run: control outputs known after reset | no X | passed | `make fourstate` |
 
 ## Building
@@ -89,7 +85,7 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make model` | The reference model's own tests |
 | `make model-compare`, `make model-compare-bad` | The model against the RTL, cycle by cycle at the ports of `isu_top`, and a planted model fault that must be caught |
-| `make signoff` | Both levels from the RTL to GDS with their ECO rounds, the whole sign-off of each with the release bars, flat timing, the `scan_en` timing, the target checks with their planted faults, the scan flush and the hand-off views (5 h 24 min on eight threads in the release build r18, outside CI) |
+| `make signoff` | Both levels from the RTL to GDS with their ECO rounds, the whole sign-off of each with the release bars, flat timing, the `scan_en` timing, the target checks with their planted faults, the scan flush and the hand-off views (5 h 24 min on eight threads in the release build r18; about 2.5 hours in steps for r19 on a faster machine; outside CI) |
 | `make subcore-place` ... `subcore-final`, `subcore-eco`, `subcore-views`, `subcore-signoff` | The partition by stage, its repair round on the routed database, its hand-off views (one corner a session) and its whole sign-off |
 | `make top-place` ... `top-final`, `top-eco`, `top-signoff` | The top by stage, with the partition's views; `top-eco` runs a functional and a shift-mode repair round and the port strips' VSS round |
 | `make flat-sta`, `make target-checks`, `make target-checks-bad` | Flat timing across both levels, the targets that `signoff` does not measure, and their planted faults |
@@ -140,22 +136,24 @@ Beyond that list, these are known and open:
 - The floorplan stage carries only the port strips' VDD pieces to the
   partition grid. The VSS pieces, whose via enclosure reaches 27 nm past the
   core edge, are carried by the third ECO round on the routed database
-  (isu_top r11). A rebuild should take them at the floorplan.
-- The flat skew is 60.7 ps of 100 at SS (f10), from the earliest spine
-  register at 422.3 ps to the latest partition flop at 482.9 ps. Routing
-  leaves the spine registers about 20 ps earlier than the clock-tree stage
-  estimates, and the west partition pins are clocked 8.7 ps after the east ones
-  because of coupling on the west branch of the trunk (Plainview-ISU clock
-  budget, East and west). A double-spacing rule on the trunk was not tried.
-- The top's worst sign-off hold is +10.4 ps (shift, FF, isu_top r11).
-- The sign-off's drc ran on 185 of the top's 924 windows, as it draws them,
-  and three further draws of the same GDS (seeds 2 to 4) bring that to 372
-  windows, 41 of the 66 on the port strips, with no judged marker and no M8
-  spacing marker (isu_top r11 and r12). The partition's passed on five
-  draws, 98 of its 176 windows (r16). The other windows were not drawn.
+  (isu_top r13). A rebuild should take them at the floorplan.
+- The flat skew is 36.9 ps of 100 at SS (f12), from a partition flop at
+  441.3 ps to the west fill register at 478.2 ps. The spine registers lie at
+  449.6 to 478.2 ps, whose late end is 18 ps above their window in the clock
+  budget (a split of the plan, not a target), and the west partition pins are
+  clocked 3.3 ps after the east ones because of coupling on the west branch of
+  the trunk (Plainview-ISU clock budget, East and west). A double-spacing rule
+  on the trunk was not tried.
+- The top's worst sign-off hold is +10.8 ps (shift, FF, isu_top r13).
+- The sign-off's drc ran on 185 of the top's 924 windows of isu_top r13's GDS,
+  as it draws them, with no judged marker and no M8 spacing marker. Three
+  further draws (seeds 2 to 4) were made on the earlier GDS of isu_top r11
+  only. The partition's passed on five draws, 98 of its 176 windows (r16), of
+  a GDS written from the database that r19 rebuilt bit for bit; the GDS files
+  were not compared. The other windows were not drawn.
 - Both sign-off modes hold `scan_en`. Its edges are timed only by our own
-  flat run at the shift clock (f10 and f11, `make scan-enable-sta`: setup
-  +4,985 ps at SS, hold +69.6 ps at FF). Its buffer trees take about 930 ps at SS (f08), so
+  flat run at the shift clock (f12, `make scan-enable-sta`: setup
+  +5,085 ps at SS, hold +18.0 ps at FF). Its buffer trees take about 930 ps at SS (f08), so
   `scan_en` cannot switch within a functional cycle, and there is no at-speed
   capture mode.
 - The RTL was frozen at `7e32109`. One change followed, to assertions only
@@ -163,7 +161,18 @@ Beyond that list, these are known and open:
   top's gate-level runs from random starts failed before the registered reset
   arrived. Synthesis removes the arming flops, but the mapped netlist still
   changed (43,043 to 42,923 cells), so the partition was rebuilt from that RTL
-  (r14).
+  (r14). A second change (`170eb79`) mends the warp launch's start pointer,
+  which moved on by the number of warps a round started instead of past the
+  last partition that it used (Plainview-ISU interface, Thread-block launch).
+  It is in the spine only: the partition's synthesis is unchanged, and the top
+  was laid out again (isu_top r13).
+- The bench's guard in exit_reuse that store role 1 keeps at least 8 of 20
+  stores queued 10 cycles past their exit failed from three of the four
+  gate-level start states in the first partition sign-off of r19 (4 of 20),
+  after the pointer change. The store roles now run under light execution
+  busy (`8e2adba`), and role 1 gives 9 to 11 of 20 from those starts, one
+  store over the bar. Which start-state register fixes the phase was not
+  found (`runs/r19_launch_pointer_build.rst`).
 - The spine scan segment stands at the end of each top chain, behind
   `u_subcore3`, where our plan as first written put it at the start (the
   Statement of Work sets no chain order). It moved because the equivalence check
@@ -177,8 +186,9 @@ Beyond that list, these are known and open:
   each held variable-latency operation still costs follow from the queue's
   drain rule (design review S1).
 - Survivors: at the top, mutant 101 (`next_line_held`), which no input
-  reaches. At the partition, mutants 2 and 91 (equivalent, but the sign-off's
-  proofs do not finish) and 92 and 101 (no input reaches them). Mutant 110
+  reaches. At the partition, mutant 2 (equivalent, but the sign-off's proof
+  does not finish), mutant 91, which r19's proof settled as equivalent where
+  earlier runs' did not finish, and 92 and 101 (no input reaches them). Mutant 110
   (`miss_addr` loaded in every cycle) shows only at the partition's own pins,
   and is caught by the partition bench `tb/part/isu_subcore_tb.sv`, a second
   extra bench of the partition's sign-off, which does not count at a release.
@@ -212,8 +222,9 @@ Beyond that list, these are known and open:
   replays two of these compares from the model's vectors (the bursts scenario
   and a 28,800-cycle slot-free scenario, at the end of its var_queue run). Its
   scripted sources repeat those of the compare bench in SystemVerilog.
-- `make signoff` was shown to repeat exactly at eight threads only (r15, r16
-  and the release build r18). In the release build one intermediate file, the
+- `make signoff` was shown to repeat exactly at eight threads only (r15, r16,
+  the release build r18, and the partition of r19). It was not run in one
+  piece for release 1.1. In the release build one intermediate file, the
   top's global-route database, differs from isu_top r10's by hash, with the
   same DEF, route guides and access-point count; every later database is
   equal.
