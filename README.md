@@ -111,8 +111,9 @@ with an empty HOME passed 13 of 13 steps in 28 minutes beside the sign-off
 runs of isu_top r11, and one of `086a95e` on an otherwise idle machine in 17
 minutes, 16.2 of them in the partition's synthesis and placement. A clean clone of `037edd8`, the
 release note's commit, passed 13 of 13 steps in 23.5 minutes with no other
-run on the machine, and one of `f7cac13` in 17 minutes beside the partition's
-layout on eight threads (r19).
+run on the machine, one of `f7cac13` in 17 minutes beside the partition's
+layout on eight threads (r19), and one of `ecd06c8`, the records of release
+1.1, in 15 minutes on an otherwise idle machine.
 
 ## Repository
 
