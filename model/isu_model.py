@@ -675,8 +675,9 @@ class Partition:
 
         counts = [len(state.entries) for state in self.warp]
         control_stage = self.control_stage
-        leaving = self._queue_head_leaving(t)
-        chosen = self._select(t, registered, leaving)
+        candidate = self._queue_candidate(t)
+        leaving = self._queue_head_leaving(candidate, t)
+        chosen = self._select(t, registered, candidate)
         done_warp = self._done_candidate()
 
         self._update_counters(t, registered)
@@ -732,14 +733,16 @@ class Partition:
             return self.allocate_stage
         return None
 
-    def _queue_head_leaving(self, t):
-        """The queue head with its read slots and claims when it leaves in cycle t, else None."""
+    def _queue_candidate(self, t):
+        """The queue head with its read slots and claims when it may leave in cycle t, else None.
+
+        The operation in allocate must not be fixed-latency, since that one takes the
+        transport stage. The operation in control is judged by _queue_head_leaving."""
         head = self._queue_head()
         if head is None:
             return None
-        for stage in (self.control_stage, self.allocate_stage):
-            if stage is not None and stage.fixed:
-                return None
+        if self.allocate_stage is not None and self.allocate_stage.fixed:
+            return None
         control = head.control
         if (self.busy_history.get(t - 3, 0) >> control.unit) & 1:
             return None
@@ -752,23 +755,49 @@ class Partition:
             return None
         return head, slots, keys
 
+    def _queue_head_leaving(self, candidate, t):
+        """The candidate when it leaves in cycle t: a fixed-latency operation in control
+        must still find its read slots behind it and must not follow it on an interval-2 unit."""
+        if candidate is None:
+            return None
+        behind = self.control_stage
+        if behind is None or not behind.fixed:
+            return candidate
+        head, _, keys = candidate
+        if UNIT_INTERVAL[head.control.unit] == 2 and behind.control.unit == head.control.unit:
+            return None
+        slots, _ = place_sources(self.claims | keys, behind.control.sources, t + 3)
+        if slots is None:
+            return None
+        return candidate
+
     # ISSUE SELECT
-    def _select(self, t, registered, leaving):
+    def _select(self, t, registered, candidate):
         if not registered.get("issue_enable", 0):
             return None
+        # The candidate's claims are counted whether or not it leaves, as in the RTL. Behind
+        # a fixed-latency operation in control that keeps it, the banks can then count more
+        # claims than the window holds, and the fit of a new operation is judged by counts.
         trial = set(self.claims)
         if self.allocate_stage is not None and self.allocate_stage.fixed:
             slots, keys = place_sources(trial, self.allocate_stage.control.sources, t + 2)
             trial |= keys
-        elif leaving is not None:
-            trial |= leaving[2]
-        if self.control_stage is not None and self.control_stage.fixed:
-            slots, keys = place_sources(trial, self.control_stage.control.sources, t + 3)
-            assert slots is not None, "operation in control lost its read slots"
-            trial |= keys
+        elif candidate is not None:
+            trial |= candidate[2]
+        overfull = None
+        control_fixed = self.control_stage is not None and self.control_stage.fixed
+        if control_fixed:
+            sources = self.control_stage.control.sources
+            slots, keys = place_sources(trial, sources, t + 3)
+            if slots is None:
+                assert candidate is not None, "operation in control lost its read slots"
+                overfull = [sum(1 for cycle, bank in trial if bank == b and cycle >= t + 4)
+                            + sum(1 for bank in sources if bank == b) for b in (0, 1)]
+            else:
+                trial |= keys
 
-        held = leaving is None and (len(self.queue) == QUEUE_ENTRIES or (
-            self.queue and t - self.queue[0].head_since >= 8))
+        held = not (candidate is not None and not control_fixed) and (
+            len(self.queue) == QUEUE_ENTRIES or (self.queue and t - self.queue[0].head_since >= 8))
         queue_load = len(self.queue) + sum(
             1 for stage in (self.control_stage, self.allocate_stage)
             if stage is not None and not stage.fixed)
@@ -794,6 +823,12 @@ class Partition:
                 return queue_load + 1 <= QUEUE_ENTRIES
             if held:
                 return False
+            if overfull is not None:
+                for b in (0, 1):
+                    reads = sum(1 for bank in control.sources if bank == b)
+                    if reads >= 2 and overfull[b] > 4 - reads:
+                        return False
+                return True
             slots, keys = place_sources(trial, control.sources, t + 4)
             return slots is not None
 

@@ -310,12 +310,14 @@ def build_slot_free_program():
     }
     # A store tail puts the store alone in queue entry 0 to 3. Loads that read three sources of bank 0
     # wait for their bank, so all but the first of a group enter the queue and move its head on, and they
-    # have left before the store comes.
+    # have left before the store comes. The store reads three sources of bank 0 right behind a fixed-latency
+    # operation that reads three of them too, so it cannot leave in its own allocate cycle.
     load = dict(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(0, 0, 0))
-    store = dict(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(0, 1, None))
+    bank_fill = dict(stall=1, unit=UNIT_INTEGER, sources=(0, 0, 0))
+    store = dict(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(0, 0, 0))
     pause = dict(stall=12, unit=UNIT_FP32_B, sources=(None, 1, None))
     for entry in range(4):
-        tails[f"store_e{entry}"] = [load] * (entry + 1) * bool(entry) + [pause] * bool(entry) + [store]
+        tails[f"store_e{entry}"] = [load] * (entry + 1) * bool(entry) + [pause] * bool(entry) + [bank_fill, store]
 
     # Each tail fills one line of its own, so that no fetch miss falls between its instructions.
     line = 0x3202

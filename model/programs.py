@@ -210,35 +210,80 @@ def line_base(line):
 
 
 # WORKLOAD
+# Four draws of one loop, each in its own image at the same addresses. The bench runs them in turn
+# with a core reset between them and reports the lowest issue rate.
+WORKLOAD_DRAWS = 4
+WORKLOAD_SEGMENTS = (60, 70, 65)
+WORKLOAD_VARIABLE = 6
+WORKLOAD_FIXED_BARRIERS = 4
+WORKLOAD_STALLS = (1,) * 12 + (2,) * 4 + (3,) * 2 + (0, 4)
+WORKLOAD_UNITS = (UNIT_INTEGER,) * 6 + (UNIT_FP32_A,) * 4 + (UNIT_FP32_B,) * 4 + (UNIT_BRANCH,) * 2 \
+    + (UNIT_SPECIAL,) * 2 + (UNIT_FP64, UNIT_TENSOR)
+
+
+def workload_loop(program, loop):
+    """The loop at address loop: 195 operations in three segments joined by forward jumps over 5 and 1
+    words, and a jump back. Exactly 6 operations are variable-latency loads or stores with a write
+    barrier on SB0 to SB2 in turn, and 4 are fixed-latency operations with a write barrier on SB3 to SB5
+    in turn. Each barrier is waited on 1 to 10 operations later, in the next pass for the last ones."""
+    rng = program.rng
+    count = sum(WORKLOAD_SEGMENTS)
+    places = rng.sample(range(count), WORKLOAD_VARIABLE + WORKLOAD_FIXED_BARRIERS)
+    operations = []
+    for _ in range(count):
+        used = rng.sample((0, 1, 2), rng.randint(0, 3))
+        sources = tuple(rng.getrandbits(1) if index in used else None for index in range(3))
+        operations.append(dict(stall=rng.choice(WORKLOAD_STALLS), unit=rng.choice(WORKLOAD_UNITS),
+                               sources=sources))
+    waits = {}
+    setters = [(place, number % 3) for number, place in enumerate(sorted(places[:WORKLOAD_VARIABLE]))]
+    setters += [(place, 3 + number % 3) for number, place in enumerate(sorted(places[WORKLOAD_VARIABLE:]))]
+    for place, counter in setters:
+        if counter < 3:
+            operations[place].update(unit=UNIT_LOAD_STORE, var_latency=1)
+        operations[place]["wr_barrier"] = counter
+        waiter = (place + rng.randint(1, 10)) % count
+        waits.setdefault(waiter, []).append((counter, place))
+    for waiter, entries in waits.items():
+        for counter, place in entries:
+            operations[waiter]["wait_mask"] = operations[waiter].get("wait_mask", 0) | 1 << counter
+            # A counter is raised in the control stage and seen by select a cycle later.
+            if (place + 1) % count == waiter:
+                operations[place]["stall"] = max(operations[place]["stall"], 2)
+
+    program.at(loop)
+    queue = iter(operations)
+    for segment, length in enumerate(WORKLOAD_SEGMENTS):
+        for _ in range(length):
+            program.op(**next(queue))
+        if segment == 0:
+            skip = program.address + 6
+            program.jump(skip, stall=2)
+            program.at(skip)
+        elif segment == 1:
+            program.jump(program.address + 2)
+            program.at(program.address + 1)
+    program.jump(loop, stall=2)
+
+
 def workload():
-    """Four blocks of sixteen warps on one loop that stays in the L0."""
+    """Every draw starts four blocks at their own stubs, which reach the loop through a block barrier."""
     program = Program("workload", 101)
-    writer = CodeWriter(program, var_share=0.22, fixed_barrier_share=0.02)
     loop = line_base(0x200)
     stubs = line_base(0x220)
-    for block in range(4):
-        program.at(stubs + 8 * block)
-        program.label(f"entry{block}", entry=True)
-        program.op(stall=2, unit=UNIT_INTEGER, sources=writer.sources(1))
-        program.op(stall=1, unit=UNIT_FP32_A, sources=writer.sources(2))
-        program.barrier(stall=2)
-        program.jump(loop)
-    program.at(loop)
-    program.label("loop")
-    writer.block(60)
-    skip = program.address + 6
-    program.jump(skip, stall=2)
-    program.at(skip)
-    writer.block(70)
-    program.jump(program.address + 2)
-    program.at(program.address + 1)
-    writer.block(65)
-    carried = writer.flush_mask()
-    program.jump(loop, stall=2)
-    program.label("loop_end")
-    # Waits left open at the back jump are taken at the top of the next pass.
-    image = program.images[0]
-    image[loop] |= carried << 11
+    rng = program.rng
+    for draw in range(WORKLOAD_DRAWS):
+        program.use_image(draw)
+        for block in range(4):
+            program.at(stubs + 8 * block)
+            program.label(f"entry{block}_{draw}", entry=True)
+            program.op(stall=2, unit=UNIT_INTEGER, sources=(rng.getrandbits(1), None, None))
+            program.op(stall=1, unit=UNIT_FP32_A, sources=(rng.getrandbits(1), rng.getrandbits(1), None))
+            program.barrier(stall=2)
+            program.jump(loop)
+        program.at(loop)
+        program.label(f"loop{draw}")
+        workload_loop(program, loop)
     return program
 
 

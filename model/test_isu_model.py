@@ -218,58 +218,77 @@ class ReadSlotTest(unittest.TestCase):
 
 
 class VariableLatencyTest(unittest.TestCase):
+    # A leaves in its own allocate cycle beside B, whose three reads of bank 0 still fit behind it.
     image = tag_image(program(
         WAIT, WAIT, WAIT,
         encode(stall=1, unit=4, var_latency=1, sources=(0,)),
         encode(stall=1, unit=0, sources=(0, 0, 0)),
         encode(stall=15, unit=4, var_latency=1, sources=(0,)),
         encode(kind=isu.KIND_EXIT)))
+    # D reads three sources of bank 0 right behind E, which holds them, so D waits in the queue.
+    queued_image = tag_image(program(
+        WAIT, WAIT, WAIT,
+        encode(stall=1, unit=0, sources=(0, 0, 0)),
+        encode(stall=15, unit=4, var_latency=1, sources=(0, 0, 0)),
+        encode(kind=isu.KIND_EXIT)))
 
-    def run_case(self, busy_cycle=None):
-        bench = Bench(self.image)
+    def run_case(self, image, busy_cycle=None):
+        bench = Bench(image)
         if busy_cycle is not None:
             bench.busy[(0, busy_cycle)] = 1 << 4
         bench.launch(CODE, 1)
         bench.run_until_idle(300)
-        return bench
-
-    def check(self, bench):
         busy = {cycle: bits for (partition, cycle), bits in bench.busy.items()}
         self.assertEqual(port_rule_errors(bench.operations[0], busy), [])
-        log = bench.model.partitions[0].select_log
-        selects = {entry[2] - CODE: entry[0] for entry in log}
-        self.assertEqual([selects[4] - selects[3], selects[5] - selects[3]], [1, 2])
+        selects = {entry[2] - CODE: entry[0] for entry in bench.model.partitions[0].select_log}
         ports = {op.instruction >> 64: cycle for cycle, op in bench.operations[0]}
-        self.assertEqual(len(ports), 7)
-        self.assertEqual(ports[CODE + 4] - selects[4], 4)
-        self.assertGreaterEqual(ports[CODE + 5] - ports[CODE + 3], 2)
         return selects, ports
 
-    def test_queue(self):
-        selects, ports = self.check(self.run_case())
-        self.assertEqual(ports[CODE + 3] - selects[3], 6)
-        self.assertEqual(ports[CODE + 5] - ports[CODE + 3], 2)
+    def test_leave_beside_fixed(self):
+        selects, ports = self.run_case(self.image)
+        self.assertEqual([selects[4] - selects[3], selects[5] - selects[3]], [1, 2])
+        self.assertEqual(len(ports), 7)
+        self.assertEqual([ports[CODE + n] - selects[n] for n in (3, 4, 5)], [4, 4, 4])
+
+    def test_queue_waits_for_bank(self):
+        selects, ports = self.run_case(self.queued_image)
+        self.assertEqual(selects[4] - selects[3], 1)
+        self.assertEqual(ports[CODE + 3] - selects[3], 4)
+        # E's reads take the port cycle plus 1 to 3, so D's three fit once E's last read has passed.
+        self.assertEqual(ports[CODE + 4] - selects[4], 6)
 
     def test_queue_against_busy(self):
-        first = self.run_case()
-        second_port = {op.instruction >> 64: cycle for cycle, op in first.operations[0]}[CODE + 5]
-        bench = self.run_case(busy_cycle=second_port - 5)
-        selects, ports = self.check(bench)
-        self.assertEqual(ports[CODE + 5], second_port + 1)
+        _, first = self.run_case(self.queued_image)
+        queued_port = first[CODE + 4]
+        selects, ports = self.run_case(self.queued_image, busy_cycle=queued_port - 5)
+        self.assertEqual(selects[4] - selects[3], 1)
+        self.assertEqual(ports[CODE + 4], queued_port + 1)
+
+    def test_no_leave_before_same_interval_unit(self):
+        image = tag_image(program(WAIT, WAIT, WAIT, encode(stall=1, unit=4, var_latency=1),
+                                  encode(stall=15, unit=4), encode(kind=isu.KIND_EXIT)))
+        selects, ports = self.run_case(image)
+        self.assertEqual(ports[CODE + 4] - selects[4], 4)
+        self.assertEqual(ports[CODE + 3] - ports[CODE + 4], 2)
 
     def test_waiting_head_holds_fixed_latency(self):
-        stream = [encode(stall=1, unit=1) for _ in range(20)]
-        image = tag_image(program(WAIT, WAIT, WAIT, encode(stall=1, unit=4, var_latency=1),
+        stream = [encode(stall=1, unit=1, sources=(0, 0)) for _ in range(20)]
+        image = tag_image(program(WAIT, WAIT, WAIT, encode(stall=1, unit=4, var_latency=1, sources=(0, 0, 0)),
                                   *stream, encode(kind=isu.KIND_EXIT)))
         bench = Bench(image)
         bench.launch(CODE, 1)
         bench.run_until_idle(300)
+        self.assertEqual(port_rule_errors(bench.operations[0]), [])
         selects = {entry[2]: entry[0] for entry in bench.model.partitions[0].select_log}
         ports = {op.instruction >> 64: cycle for cycle, op in bench.operations[0]}
-        # Selected in s, queued from s + 3, so its head wait reaches 8 in s + 11. Select then
-        # holds until the head leaves in s + 13, once control and allocate have drained.
-        self.assertEqual(ports[CODE + 3] - selects[CODE + 3], 15)
-        self.assertEqual(selects[CODE + 12] - selects[CODE + 11], 3)
+        # Selected in s and queued from s + 3 behind a stream whose two reads of bank 0 per operation
+        # never leave room for three. Its head wait reaches 8 in s + 11, and select then holds until
+        # the head leaves in s + 15, once the stream's reads have drained.
+        queued = selects[CODE + 3]
+        self.assertEqual(ports[CODE + 3] - queued, 17)
+        held = [cycle for cycle in selects.values() if queued + 11 <= cycle < queued + 15]
+        self.assertEqual(held, [])
+        self.assertIn(queued + 15, selects.values())
 
 
 class ExecBusyTest(unittest.TestCase):
@@ -384,15 +403,18 @@ class ReleaseLatencyTest(unittest.TestCase):
 
 class ExitTest(unittest.TestCase):
     def test_queued_store_keeps_slot(self):
-        store = encode(stall=1, unit=6, var_latency=1, sources=(1,))
-        image = tag_image(program(WAIT, store, encode(kind=isu.KIND_EXIT)))
+        # The store reads three sources of bank 1 behind an operation that holds them, so it is
+        # queued, and the busy unit then keeps it there past the exit.
+        bank_fill = encode(stall=1, sources=(1, 1, 1))
+        store = encode(stall=1, unit=6, var_latency=1, sources=(1, 1, 1))
+        image = tag_image(program(WAIT, bank_fill, store, encode(kind=isu.KIND_EXIT)))
         image.update(tag_image(program(encode(stall=1), encode(kind=isu.KIND_EXIT),
                                        base=OTHER_CODE)))
         bench = Bench(image, warps=1)
         bench.launch(CODE, 1)
         bench.launch(OTHER_CODE, 4)
         partition = bench.model.partitions[0]
-        while len(partition.select_log) < 2:
+        while len(partition.select_log) < 3:
             bench.step()
         busy_end = bench.cycle + 100
         for cycle in range(bench.cycle, busy_end):
@@ -400,12 +422,12 @@ class ExitTest(unittest.TestCase):
         bench.run(80)
         self.assertEqual(len(partition.queue), 1)
         self.assertEqual(bench.axi_read(0x010) & 1, 1)
-        self.assertEqual(len(bench.operations[0]), 2)
+        self.assertEqual(len(bench.operations[0]), 3)
         bench.run_until_idle(300)
 
         sequence = [op.instruction >> 64 for _, op in bench.operations[0]]
-        self.assertEqual(sequence, [CODE, CODE + 2, CODE + 1, OTHER_CODE, OTHER_CODE + 1])
-        store_port = bench.operations[0][2][0]
+        self.assertEqual(sequence, [CODE, CODE + 1, CODE + 3, CODE + 2, OTHER_CODE, OTHER_CODE + 1])
+        store_port = bench.operations[0][3][0]
         self.assertGreaterEqual(store_port, busy_end + 5)
         self.assertEqual(port_rule_errors(bench.operations[0]), [])
 

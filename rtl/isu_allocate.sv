@@ -91,6 +91,7 @@ module isu_allocate
   logic [1:0][1:0]          table_next;
   logic                     claim_valid;
   logic [UNIT_WIDTH-1:0]    claim_unit;
+  logic                     ctrl_fits_after;
 
   isu_var_queue #(
     .WARPS (WARPS)
@@ -105,6 +106,7 @@ module isu_allocate
     .ctrl_fixed            (ctrl_fixed),
     .ctrl_warp             (ctrl_warp),
     .ctrl_fields           (ctrl_fields),
+    .ctrl_fits_after       (ctrl_fits_after),
     .table_next            (table_next),
     .transport_next_valid  (claim_valid),
     .transport_next_unit   (claim_unit),
@@ -179,10 +181,11 @@ module isu_allocate
 
   // ROOM FOR A SELECT NOW
   // An operation selected in cycle t reaches allocate in t+2, behind the claim
-  // made in t and the claim of the operation in control. A fixed-latency
-  // operation in control stops the queue, so both cases are prepared in t-1
-  // from the next table, the operation entering allocate and the next queue
-  // candidate. Only the control-stage claim is added in t.
+  // made in t and the claim of the operation in control. Both cases are
+  // prepared in t-1 from the next table, the operation entering allocate and
+  // the next queue candidate, and only the control-stage claim is added in t.
+  // The candidate's claim is counted even when a fixed-latency operation in
+  // control keeps it in the queue, which leaves this term off the leave test.
   logic [1:0][1:0] room_base;
   logic [1:0]      room_two_free;
   logic [1:0]      room_three_free;
@@ -201,26 +204,40 @@ module isu_allocate
         room_two_free[b] <= 1'b1;
         room_three_free[b] <= 1'b1;
       end else begin
-        room_base[b] <= drain(table_next[b], ctrl_bank_reads[b]);
+        room_base[b] <= drain(table_next[b], first_reads);
         room_two_free[b] <= free_fill <= 2'd1;
         room_three_free[b] <= free_fill == 2'd0;
       end
     end
   end
 
+  logic [1:0][2:0] fixed_fill;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [2:0] fixed_fill;
-      fixed_fill = {1'b0, room_base[b]} + {1'b0, ctrl_bank_reads[b]};
+      fixed_fill[b] = {1'b0, room_base[b]} + {1'b0, ctrl_bank_reads[b]};
       if (ctrl_fixed) begin
-        slot_room_two[b] = fixed_fill <= 3'd2;
-        slot_room_three[b] = fixed_fill <= 3'd1;
+        slot_room_two[b] = fixed_fill[b] <= 3'd2;
+        slot_room_three[b] = fixed_fill[b] <= 3'd1;
       end else begin
         slot_room_two[b] = room_two_free[b];
         slot_room_three[b] = room_three_free[b];
       end
     end
   end
+
+  // LEAVE BESIDE A FIXED-LATENCY OPERATION
+  // A candidate that leaves while a fixed-latency operation is in control
+  // reaches the port one cycle ahead of it, so that operation must still find
+  // its read slots after the candidate's claim and must not follow it on the
+  // same interval-2 unit.
+  logic [UNIT_WIDTH-1:0] leave_unit;
+  logic [UNIT_WIDTH-1:0] ctrl_unit;
+
+  assign leave_unit = leave_fields[UNIT_LSB +: UNIT_WIDTH];
+  assign ctrl_unit = ctrl_fields[UNIT_LSB +: UNIT_WIDTH];
+  assign ctrl_fits_after = fixed_fill[0] <= 3'd3 && fixed_fill[1] <= 3'd3
+                        && !(UNIT_INTERVAL_TWO[leave_unit] && leave_unit == ctrl_unit);
 
   // TRANSPORT REGISTER
   logic transport_valid;
@@ -310,11 +327,11 @@ module isu_allocate
 
   for (genvar b = 0; b < 2; b++) begin : g_room
     logic [1:0] first_reads;
-    logic [1:0] room_fill;
-    assign first_reads = alloc_bank_reads[b] | (leave_ready && !ctrl_fixed ? leave_bank_reads[b] : 2'd0);
-    assign room_fill = drain(drain(table_fill[b], first_reads), ctrl_bank_reads[b]);
+    logic [2:0] room_fill;
+    assign first_reads = alloc_bank_reads[b] | (leave_ready ? leave_bank_reads[b] : 2'd0);
+    assign room_fill = {1'b0, drain(table_fill[b], first_reads)} + {1'b0, ctrl_bank_reads[b]};
     room_prepared: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-      slot_room_two[b] == (room_fill <= 2'd1) && slot_room_three[b] == (room_fill == 2'd0));
+      slot_room_two[b] == (room_fill <= 3'd2) && slot_room_three[b] == (room_fill <= 3'd1));
   end
 
   leave_needs_candidate: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)

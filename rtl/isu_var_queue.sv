@@ -18,6 +18,7 @@ module isu_var_queue
   input  logic                     ctrl_fixed,
   input  logic [WARP_BITS-1:0]     ctrl_warp,
   input  logic [CONTROL_WIDTH-1:0] ctrl_fields,
+  input  logic                     ctrl_fits_after,
 
   // NEXT-CYCLE STATE OF THE TABLE AND THE TRANSPORT STAGE
   input  logic [1:0][1:0]          table_next,
@@ -66,11 +67,12 @@ module isu_var_queue
 
   // LEAVE AND ENTER
   // The leave decision for cycle d is prepared in cycle d-1 from registered
-  // state, and only the fixed-latency test of the control stage is applied
-  // in cycle d, to keep the decision off the select path.
+  // state. In cycle d only the operation in control is tested: a fixed-latency
+  // one there lets the head leave only if its own read slots and unit
+  // interval still fit behind it.
   assign ctrl_var = ctrl_valid && ctrl_fields[VAR_LATENCY_BIT];
   assign alloc_var = alloc_valid && alloc_fields[VAR_LATENCY_BIT];
-  assign leave = candidate && !ctrl_fixed;
+  assign leave = candidate && (!ctrl_fixed || ctrl_fits_after);
   assign leave_entry = leave && count != 3'd0;
   assign enter = alloc_var && !(leave && count == 3'd0);
   assign count_next = count - 3'(leave_entry) + 3'(enter);
@@ -153,7 +155,7 @@ module isu_var_queue
   end
 
   // The operation in control now is in allocate in cycle d, so a fixed one
-  // there stops the leave.
+  // there takes the transport stage and stops the leave.
   assign leave_ready_next = next_exists && !ctrl_fixed && next_fits && next_unit_free;
   assign leave_bank_reads_next = next_reads;
 
@@ -175,7 +177,9 @@ module isu_var_queue
 
   // SELECT TERMS
   assign queue_room = count + 3'(ctrl_var) + 3'(alloc_var) <= 3'd3;
-  assign fixed_hold = (count == 3'd4 || head_wait == 4'd8) && !leave_entry;
+  // The hold is lifted only by a leave that needs no fit test in this cycle,
+  // to keep that test off the select path.
+  assign fixed_hold = (count == 3'd4 || head_wait == 4'd8) && !(candidate && !ctrl_fixed && count != 3'd0);
 
   always_comb begin
     queue_warps = '0;
@@ -206,7 +210,9 @@ module isu_var_queue
   queue_count_matches: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     count == 3'($countones(entry_valid)));
   queue_leave_no_fixed: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !leave || !ctrl_fixed && !(alloc_valid && !alloc_fields[VAR_LATENCY_BIT]));
+    !leave || !(alloc_valid && !alloc_fields[VAR_LATENCY_BIT]));
+  queue_leave_beside_fixed: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !(leave && ctrl_fixed) || ctrl_fits_after);
   queue_leave_has_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !leave || count != 3'd0 || alloc_var);
 

@@ -381,43 +381,72 @@
   endtask
 
   // 1 WORKLOAD
+  // Four draws of the workload loop, each in its own program image, run in turn with a core reset
+  // between them. The figure is the lowest draw's issue rate, averaged over the four partitions.
+  localparam int WORKLOAD_DRAWS = 4;
+  localparam int WORKLOAD_LABELS = 5;
+  localparam int WORKLOAD_GOAL = 950;
+
   task automatic test_workload();
     longint counts_start [4];
     longint counts_end [4];
     longint window_start;
     longint total;
     int window;
-    watchdog_limit = 24000;
+    int rate;
+    int lowest;
+    int lowest_partition;
+    watchdog_limit = 24000 * WORKLOAD_DRAWS;
     busy_mode = BUSY_LIGHT;
     l1_ready_percent = 90;
     bring_up();
-    for (int block = 0; block < 4; block++)
-      launch(block, warps_per_partition, 16 + block);
-    wait_launches(4, 2000);
-    wait_started(warp_capacity, 2000, 1'b0);
-    wait_cycles(1000);
-    check_live_state("workload");
+    lowest = 1000;
+    lowest_partition = 1000;
+    for (int draw = 0; draw < WORKLOAD_DRAWS; draw++) begin
+      if (draw > 0) begin
+        image_after_reset = draw;
+        core_reset(6);
+        wait_cycles(10);
+        axi_write(REG_CONTROL, 32'h1F);
+      end
+      for (int block = 0; block < 4; block++)
+        launch(WORKLOAD_LABELS * draw + block, warps_per_partition, 16 + block);
+      wait_launches(4, 2000);
+      wait_started(warp_capacity, 2000, 1'b0);
+      wait_cycles(1000);
+      check_live_state("workload");
 
-    window = 8000;
-    snapshot(counts_start);
-    window_start = now;
-    for (int step = 0; step < 8; step++) begin
-      wait_cycles(window / 8);
-      check_issue_lower_bounds();
+      window = 8000;
+      snapshot(counts_start);
+      window_start = now;
+      for (int step = 0; step < 8; step++) begin
+        wait_cycles(window / 8);
+        check_issue_lower_bounds();
+      end
+      snapshot(counts_end);
+      total = 0;
+      for (int part = 0; part < 4; part++) begin
+        $display("workload: draw %0d, partition %0d issued %0d operations in %0d cycles", draw, part,
+                 counts_end[part] - counts_start[part], now - window_start);
+        total += counts_end[part] - counts_start[part];
+        if (int'((counts_end[part] - counts_start[part]) * 1000 / (now - window_start)) < lowest_partition)
+          lowest_partition = int'((counts_end[part] - counts_start[part]) * 1000 / (now - window_start));
+      end
+      rate = int'(total * 1000 / (4 * (now - window_start)));
+      $display("workload: draw %0d issued %0d operations per partition per 1000 cycles", draw, rate);
+      if (rate < lowest)
+        lowest = rate;
+      for (int slot = 0; slot < warp_capacity; slot++)
+        if (!warp_live[slot] || warp_operations[slot] < 100)
+          note($sformatf("draw %0d: warp %0d issued %0d operations in the whole run", draw, slot,
+                         warp_live[slot] ? warp_operations[slot] : 0));
+      stop_and_check($sformatf("workload draw %0d", draw));
     end
-    snapshot(counts_end);
-    total = 0;
-    for (int part = 0; part < 4; part++) begin
-      $display("workload: partition %0d issued %0d operations in %0d cycles", part, counts_end[part] - counts_start[part],
-               now - window_start);
-      total += counts_end[part] - counts_start[part];
-    end
-    $display("FIGURE issue_per_kcycle %0d", total * 1000 / (4 * (now - window_start)));
-    for (int slot = 0; slot < warp_capacity; slot++)
-      if (!warp_live[slot] || warp_operations[slot] < 100)
-        note($sformatf("warp %0d issued %0d operations in the whole run", slot,
-                       warp_live[slot] ? warp_operations[slot] : 0));
-    stop_and_check("workload");
+    $display("workload: lowest draw %0d, lowest partition of any draw %0d", lowest, lowest_partition);
+    $display("FIGURE issue_per_kcycle %0d", lowest);
+    if (lowest < WORKLOAD_GOAL)
+      fail($sformatf("workload: the lowest draw issued %0d operations per partition per 1000 cycles, below %0d",
+                     lowest, WORKLOAD_GOAL));
     finish_checks();
   endtask
 
@@ -997,15 +1026,17 @@
     busy_mode = BUSY_LIGHT;
     core_reset(6);
     wait_cycles(10);
+    // The stream is an endless loop whose oldest warps may wait for ever behind the younger ones, so
+    // the starts are only noted. The stores are counted below.
     for (int role = 1; role < warps_per_partition; role++) begin
       launch(15, 4 * role, 60);
-      wait_started(4 * role, 1000);
+      wait_started(4 * role, 1000, 1'b0);
       launch(13, 4, 61);
-      wait_started(4 * role + 4, 1000);
+      wait_started(4 * role + 4, 1000, 1'b0);
       // Warps parked on SB0, which is never released, fill the local warps above the role.
       if (role < warps_per_partition - 1) begin
         launch(16, 4 * (warps_per_partition - 1 - role), 70);
-        wait_started(4 * warps_per_partition, 1000);
+        wait_started(4 * warps_per_partition, 1000, 1'b0);
       end
       port_log.delete();
       port_log_on = 1'b1;
