@@ -607,14 +607,15 @@ def exit_reuse():
     program.op(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(1, 0, None))
     program.exit()
 
-    # The same stream as an endless loop, which only a core reset ends.
+    # The same stream as an endless loop, which only a core reset ends. Its fixed-latency operations read
+    # two sources, because a load can leave beside one that still fits its slots behind it.
     program.at(line_base(0xF00))
     program.label("queue_loop", entry=True)
     for index in range(40):
         if index % 5 == 3:
             program.op(stall=1, unit=UNIT_LOAD_STORE, var_latency=1, sources=(0, 0, 0))
         else:
-            program.op(stall=1, unit=rng.choice((0, 1, 2)), sources=(rng.getrandbits(1), None, None))
+            program.op(stall=1, unit=rng.choice((0, 1, 2)), sources=(rng.getrandbits(1), rng.getrandbits(1), None))
     program.jump(line_base(0xF00))
 
     # A warp parked on SB0 for good, to fill local warps.
