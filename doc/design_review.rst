@@ -6,7 +6,10 @@ the plan alone. Each fault below was shown with a concrete case. The cases
 covered area and pin counts against the floorplan, timing budgets across the
 levels and corners, the clock and power plans, and the hazards of the design.
 R1 to R12 come from that review. S1 to S3 come from a second review of the plan
-once R1 to R12 had been fixed. No requirement was relaxed for any row.
+once R1 to R12 had been fixed. S4 is the change of the queue's drain rule after
+the RTL freeze, and S5 and S6 come from a review of that change made from the
+Statement of Work, the plan and the interface alone. No requirement was
+relaxed for any row.
 
 The last column names the run or test that covers each row. Bench runs are
 those of the top-level testbench (``+test=NAME``). Model tests are in the
@@ -116,7 +119,7 @@ marked planned has no run in the repository yet.
        covers longer unavailability, with a stated lead time (S3).
      - Bench run busy, with a lane model that checks the interval.
        RTL assertion port_unit_interval. The model's port-rule
-       check of the interval, applied in test_queue.
+       check of the interval, applied in the model's queue tests.
    * - R10
      - At ``WARPS`` = 12 the subsystem holds 48 warps. A 64-warp launch is
        never accepted and ``launch_ready`` stays low for good.
@@ -149,14 +152,15 @@ marked planned has no run in the repository yet.
        held bank 0 and delayed the first. The unit receives the second inside
        its interval and loses it. ``exec_busy`` was checked only at select.
      - serious
-     - The queue head leaves only when neither control nor allocate holds a
-       fixed-latency operation, its sources fit, its unit's interval holds
-       against operations at or on their way to the port, and ``exec_busy``,
-       delayed to the same lead time as at select, is low. While the queue is
-       full or its head has waited 8 cycles, select takes no fixed-latency
-       operation.
+     - The queue head leaves only when allocate holds no fixed-latency
+       operation, its sources fit, its unit's interval holds against
+       operations at or on their way to the port, and ``exec_busy``, delayed
+       to the same lead time as at select, is low. A fixed-latency operation
+       in control must keep its read slots and interval behind the head (S4).
+       While the queue is full or its head has waited 8 cycles, select takes
+       no fixed-latency operation.
      - Bench run var_queue. RTL assertions queue_no_overflow and
-       queue_leave_no_fixed. Model tests test_queue,
+       queue_leave_no_fixed. Model tests test_queue_waits_for_bank,
        test_queue_against_busy and test_waiting_head_holds_fixed_latency.
    * - S2
      - With both resets low the gate passes each ``clk`` edge. When
@@ -181,3 +185,40 @@ marked planned has no run in the repository yet.
      - Bench runs busy and var_queue. RTL assertion
        port_unit_not_busy. Model test
        test_busy_stops_port_five_cycles_later.
+   * - S4
+     - Loops written to the stated workload issue 924 to 942 operations per
+       partition per 1,000 cycles, against the goal of 950. A queued load or
+       store leaves only in a cycle with no fixed-latency operation in control
+       or allocate, which at full issue comes only from the 8-cycle hold, so
+       each costs about two select slots.
+     - serious
+     - The head leaves in any cycle whose allocate stage holds no
+       fixed-latency operation, unless the operation in control would lose
+       a read slot or follow it on the same interval-2 unit. Select counts
+       the claims of a ready head whether or not it leaves.
+     - Bench run workload, four draws, failing below 950 (lowest draw 930
+       before the change, 962 after). Model tests test_leave_beside_fixed and
+       test_no_leave_before_same_interval_unit. RTL assertions
+       queue_leave_beside_fixed and slots_fit_window.
+   * - S5
+     - The first text of the change did not say how select counts a bank in
+       which the operation in control finds no cycle behind a ready head that
+       then stays. Read as room, it double-books a bank: A (two reads of bank
+       1, port 11) takes 12 and 13; head H, ready in cycle 10, would take 14
+       and 15; F (three reads, selected in 9) then stays ahead of H; G (two
+       reads, selected in 10, port 14) is taken, and after F takes 14 to 16,
+       G's second source finds no cycle.
+     - moderate
+     - The interface now states that such a bank makes a head with two or
+       three reads in it ineligible, which the RTL and the model already did.
+     - Model against RTL, cycle by cycle, at the ports of ``isu_top``. RTL
+       assertion room_prepared.
+   * - S6
+     - The plan called the read-slot lookahead a room term. Read as the queue's
+       room, a full queue whose ready head stays beside a fixed-latency
+       operation takes a fifth operation two cycles later.
+     - minor
+     - The plan's term is now the read-slot lookahead. Queue room counts only
+       the queue and the operations in control and allocate, as the interface
+       states.
+     - RTL assertion queue_no_overflow. Bench run var_queue.

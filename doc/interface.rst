@@ -395,11 +395,14 @@ A warp is eligible in cycle t when all of these hold:
   instruction had yield set;
 * every counter that the head's wait mask names is zero in cycle t;
 * the head's unit is free: ``exec_busy[unit]`` was low in cycle t - 1 at the
-  partition pin, and, for a unit with an interval of 2, no operation for the
-  same unit will be at the port in cycle t + 3;
+  partition pin, and, for a unit with an interval of 2, the fixed-latency
+  operation in control, which reaches the port in cycle t + 3, is not for the
+  same unit (a queue head for that unit stays behind the selected operation,
+  below);
 * a fixed-latency head fits the read-slot table as it will stand in cycle
   t + 2, counting the claims of the operations then in control and allocate
-  and of a queued operation that leaves in cycle t;
+  and of the queue head if it is ready in cycle t (below), whether or not it
+  leaves;
 * a variable-latency head finds room in the queue, counting the operations in
   control and allocate that will enter it;
 * a fixed-latency head is not held back by the queue (below).
@@ -423,21 +426,40 @@ p + 3 of its operation's port cycle p, in source order 0, 1, 2.
 Variable-latency queue
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The queue holds four operations, which leave in order. The head leaves in
-cycle d only when:
+The queue holds four operations, which leave in order. The head is ready in
+cycle d when:
 
-* neither control nor allocate holds a fixed-latency operation;
+* allocate holds no fixed-latency operation, since that one takes the
+  transport stage;
 * its sources fit the read-slot table for port cycle d + 2;
 * ``exec_busy[unit]`` was low in cycle d - 3 at the partition pin;
 * for a unit with an interval of 2, no operation for that unit is at the port
   in cycle d + 1.
 
+A ready head leaves in cycle d unless control holds a fixed-latency operation
+that would then lose its place. That operation reaches the port in d + 3, one
+cycle behind the head, so the head stays when the operation's sources no
+longer fit the table for port cycle d + 3 once the head's claims are added, or
+when both are for the same unit with an interval of 2. An operation in
+allocate that meets an empty queue is tested as the head in that cycle, so it
+can leave without taking an entry.
+
+When control holds a fixed-latency operation and the head is ready, select
+counts the head's claims although the head may stay, and then places the
+sources of the operation in control behind them. If a source of that
+operation then finds no free cycle in its bank, a fixed-latency head with two
+or three reads in that bank is not eligible, and one with a single read there
+is.
+
 While the queue is full, or its head has waited 8 cycles or more, select takes
-no fixed-latency operation. The hold ends in the cycle in which the head leaves,
-so select can take a fixed-latency operation in that cycle. The wait is counted
-from the first cycle in which the operation is the queue's head, which is the
-cycle after it enters an empty queue from allocate or the cycle after the head
-before it leaves. The hold therefore starts in the ninth cycle at the head.
+no fixed-latency operation. The hold ends in a cycle in which the head leaves
+while control holds no fixed-latency operation, so select can take a
+fixed-latency operation in that cycle. A head that leaves beside a
+fixed-latency operation ends the hold from the next cycle, if the queue is then
+neither full nor held by its new head. The wait is counted from the first cycle
+in which the operation is the queue's head, which is the cycle after it enters
+an empty queue from allocate or the cycle after the head before it leaves. The
+hold therefore starts in the ninth cycle at the head.
 
 Barrier counters
 ~~~~~~~~~~~~~~~~
@@ -460,7 +482,7 @@ in cycle X drops the warp's fetches selected from X - 1 on. The fetch at the
 compare in X goes on and can still request its line. The exit ends the warp's
 wait on a line buffer. Its slot is reported free (``done_valid``) only when all
 six of its counters are zero and it has no operation in control, allocate, the
-queue or a read window, and no fetch in flight.
+queue, transport, the port register or a read window, and no fetch in flight.
 
 A block barrier instruction is issued like any other and reports an arrival
 for the warp's block slot. The warp then selects nothing until the spine
@@ -508,8 +530,8 @@ A buffer write and a read of one row                Never in one cycle: a writte
 A start and a buffer write of another warp in one   The write is refused and fetched again
 cycle
 A queued and a selected operation wanting one       The selected fixed-latency operation. The
-read slot                                           queue head leaves only when neither control
-                                                    nor allocate holds one
+read slot                                           queue head leaves beside one in control only
+                                                    when that one keeps its read slots
 An exit and a late release                          The slot stays taken until all six counters
                                                     of the warp are zero
 A barrier arrival and an exit in one block          Both are counted before the arrivals are

@@ -165,7 +165,7 @@ updated when a warp starts.
 The read-slot and queue conditions look ahead. For the head of each warp,
 select builds the read-slot table as it will stand when that head reaches
 allocate, from the current table, the claims of the operations in control and
-allocate and the queue head if it leaves in this cycle. This lookahead and the
+allocate and the queue head if it is ready to leave in this cycle. This lookahead and the
 16-way pick are the longest paths in the partition, and we place select next to
 the head-control flops for that reason.
 
@@ -183,14 +183,24 @@ Variable-latency queue
 
 Variable-latency operations wait in a queue of four 140-bit operations and
 leave in order. The drain rule is in Plainview-ISU interface, Variable-latency
-queue. The head leaves only in a cycle where no fixed-latency operation is in
-control or allocate. It then cannot take a read slot that a selected
-fixed-latency operation will need. The head is also held to its unit's interval
+queue. The head leaves in a cycle whose allocate stage holds no fixed-latency
+operation, since the transport stage takes one operation a cycle. When control
+holds a fixed-latency operation, the head leaves beside it only if that
+operation still finds its read slots behind the head's claims and is not for
+the same interval-2 unit, so the head never takes a read slot that a selected
+operation will need (design review, S1 and S4). An operation that meets an
+empty queue in allocate can leave in that cycle, and a queued load or store
+then costs select no slot. The head is also held to its unit's interval
 against operations already on their way to the port, and to ``exec_busy``
 delayed two cycles behind the copy that select uses, which gives it the same
 lead time (design review, S1 and S3). When the queue is full or its head has
 waited the number of cycles given there, select stops taking fixed-latency
 operations until the queue moves.
+
+The test beside the operation in control uses only registered values of
+that cycle. Select's read-slot lookahead counts the head's claims whenever it is ready,
+even if the test then keeps it, so that the test adds no logic to the select
+path, and the hold is lifted only by a leave that needs no such test.
 
 Note that the waiting time also counts cycles in which the head waits for
 ``exec_busy``. A unit that stays busy for long therefore stops all
@@ -733,10 +743,17 @@ RTL freeze
 The RTL is frozen at commit ``7e32109``, whose last change ended the queue's
 fixed-latency hold in the cycle that the head leaves (a traced loss of issue
 slots in the workload run). After the freeze an RTL change needs a reason from
-a report, a review or a failing test. One change followed, to assertions only
-(``e119215`` and ``dff8973``, from failing gate-level runs of the top). It left
-the function unchanged but moved the synthesized netlist from 43,043 to 42,923
-cells, so the layouts were rebuilt from it (run r14).
+a report, a review or a failing test. Three changes followed:
+
+* assertions only (``e119215`` and ``dff8973``, from failing gate-level runs
+  of the top), which left the function unchanged but moved the synthesized
+  netlist from 43,043 to 42,923 cells, so the layouts were rebuilt (r14);
+* the warp launch's start pointer (``170eb79``, a failing bench case), in the
+  spine only (isu_top r13);
+* the queue head's leave beside a fixed-latency operation in control
+  (``84d950f``), because loops that fit the stated workload issued 924 to 942
+  operations per partition per 1,000 cycles, below the goal of 950. Both
+  levels were rebuilt from it (r20, isu_top r14).
 
 The floorplan at 53% gives these outlines. The measured latencies, power and
 drop are in the clock budget and the run records.
