@@ -75,6 +75,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Only new and resized cells may move.
+set movable {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -83,6 +84,15 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus LOCKED
     }
   }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend movable $inst
+  }
+}
+
+# The cells that move keep a site clear on each side. A cell set flush against a routed flop once left
+# the flop's scan-in pin with no access point, and the router stopped (r20).
+foreach inst $movable {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst [$block getInsts] {
