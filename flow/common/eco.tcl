@@ -75,7 +75,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Only new and resized cells may move.
-set movable {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -84,16 +83,8 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus LOCKED
     }
   }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend movable $inst
-  }
 }
 
-# The cells that move keep a site clear on each side. A cell set flush against a routed flop once left
-# the flop's scan-in pin with no access point, and the router stopped (r20).
-foreach inst $movable {
-  dpl::set_padding_inst $inst 1 1
-}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -102,7 +93,14 @@ foreach inst [$block getInsts] {
 }
 
 # NETS TO ROUTE AGAIN
-# A net is routed again when its pins changed or one of its cells moved or was resized.
+# A net is routed again when its pins changed or one of its cells moved or was resized. A swap to
+# another threshold voltage of the same cell keeps its layout and pins, so it leaves the wires in place:
+# the router computes pin access again for every net it routes, against the wires already there, and
+# in r20 found none for a scan-in pin whose net a swap had opened.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} cell
+  return $cell
+}
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -116,7 +114,7 @@ foreach net [$block getNets] {
   foreach term [$net getITerms] {
     set inst_name [[$term getInst] getName]
     if {[dict exists $locations $inst_name] && ([dict get $locations $inst_name] ne [[$term getInst] getLocation]
-        || [dict get $masters $inst_name] ne [[[$term getInst] getMaster] getName])} {
+        || [footprint [dict get $masters $inst_name]] ne [footprint [[[$term getInst] getMaster] getName]])} {
       set moved 1
     }
   }
