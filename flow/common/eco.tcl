@@ -84,7 +84,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -93,14 +92,7 @@ foreach inst [$block getInsts] {
 }
 
 # NETS TO ROUTE AGAIN
-# A net is routed again when its pins changed or one of its cells moved or was resized. A swap to
-# another threshold voltage of the same cell keeps its layout and pins, so it leaves the wires in place:
-# the router computes pin access again for every net it routes, against the wires already there, and
-# in r20 found none for a scan-in pin whose net a swap had opened.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(SL|L|R)$} $master {} cell
-  return $cell
-}
+# A net is routed again when its pins changed or one of its cells moved or was resized.
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -114,7 +106,7 @@ foreach net [$block getNets] {
   foreach term [$net getITerms] {
     set inst_name [[$term getInst] getName]
     if {[dict exists $locations $inst_name] && ([dict get $locations $inst_name] ne [[$term getInst] getLocation]
-        || [footprint [dict get $masters $inst_name]] ne [footprint [[[$term getInst] getMaster] getName]])} {
+        || [dict get $masters $inst_name] ne [[[$term getInst] getMaster] getName])} {
       set moved 1
     }
   }
