@@ -12,8 +12,9 @@ steps in one clean clone with an empty build folder, on eight threads, on
 ``8e2adba``'s, the top's layout from ``d936d13`` (the pointer change,
 ``170eb79``, and documents), and every sign-off, flat, scan, target and hand-off
 step from ``8e2adba``, which adds a bench change. A ``make signoff`` of
-``8e2adba`` in one piece was not run. The commits after ``8e2adba`` change the
-records and documents only.
+``8e2adba`` in one piece was not run. The commits up to ``9e45681`` change the
+records and documents only. Later commits change the RTL and are not part of
+the release (README, first section).
 
 Verdicts
 --------
@@ -69,8 +70,11 @@ and f12). The partition's equal those of release 1.0.
 Target                                      Limit                Release 1.1
 =========================================== ==================== =========================
 Clock                                       900 MHz (1.111 ns)   met at both levels and flat
-Issue rate, workload, per 1,000 cycles      at least 950         950 (workload: README,
-                                                                 Targets and results)
+Issue rate, workload, per 1,000 cycles      at least 950         950 on the single program
+                                                                 of its workload run; 930 as
+                                                                 the lowest of the four draws
+                                                                 that the bench now runs, a
+                                                                 miss
 Partition setup / hold, sign-off            0 ps                 +23.1 / +9.2 ps
 Top setup / hold, sign-off, func            0 ps                 +43.4 / +11.2 ps
 Flat setup / hold, func, SS and FF          0 ps                 +23.0 / +11.8 ps
@@ -127,6 +131,10 @@ Open at release
   not found.
 * ``make signoff`` repeats exactly at eight threads; no other thread count was
   tried. Release 1.1 was built in steps, not by one ``make signoff``.
+* The issue rate of 950 holds for the single program of the release's
+  workload run only. Loops written to the workload's stated terms give 924 to
+  942, and the four draws that the bench now runs give 930 (r20), a miss of the
+  goal of 950. The RTL change that meets it came after the release.
 * The README's open items list the rest, each with its reason.
 
-``signoff/pending`` is empty: no sign-off check is failing or waived.
+``signoff/pending`` was empty at the release commit: no sign-off check was failing or waived.

@@ -32,6 +32,7 @@ r16   r15 on a new machine, PASS   +23.1     0         +9.2         0          0
 r17   r16's layout, outline goal   +23.1     0         +9.2         0          0     6,383           as r14            as r14
 r18   release build, release PASS  +23.1     0         +9.2         0          0     6,383           as r14            as r14
 r19   pointer build, release PASS  +23.1     0         +9.2         0          0     6,383           as r14            as r14
+r20   queue change, ECO stopped    -9.5      -14.6     +8.5         0          0     not recorded    9,877             59%
 ===== ============================ ========= ========= ============ ========== ===== =============== ================= ===========
 
 The two area columns count different things. Cell area is the standard cells
@@ -64,6 +65,8 @@ Records:
 * ``r16_new_machine.rst``: ``make signoff`` of r15's commit on a new machine, with every partition database equal to r15's and the partition's release run passing.
 * ``r17_outline_goal.rst``: the release run of r16's databases with the specification's frozen-outline goal.
 * ``r18_release_build.rst``: the release build, one uninterrupted ``make signoff`` of ``7fc1b00`` in a clean clone, with every routed database of both levels equal to those signed off before, both release runs passing with the lock compared, the flat run f11, the project checks and the hand-off views; with the top's drc draws of seeds 3 and 4.
+* ``r19_launch_pointer_build.rst``: the build of the start-pointer change in steps, with the partition's databases equal to r14's, the gate-level guard that failed once, and both release runs passing.
+* ``r20_queue_leave_build.rst``: the queue head's leave beside a fixed-latency operation, the workload's four draws before and after, the partition laid out again with a 9.5 ps miss, and the repair round whose reroute stops with DRT-1231.
 
 The placement picture is ``isu_subcore_placed.png`` (``make subcore-picture``), and the
 routed layout of r14 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).

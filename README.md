@@ -10,44 +10,51 @@ instruction cache, buffers four instructions per warp and issues one warp
 instruction per cycle. Dependencies come from control fields that the compiler
 sets in every instruction, with no hardware scoreboard.
 
-Both levels are **signed off**, and release 1.1 is commit `8e2adba`
-(Plainview-ISU release 1.1, in `doc/`). Its build, in steps in one clean clone
-on eight threads (`runs/r19_launch_pointer_build.rst`), rebuilt the partition
-from the RTL with every database equal, bit for bit, to those signed off
-before (r14 to r18), laid out the top again with the warp launch's start
-pointer mended (isu_top r13), and passed `SIGNOFF PASS isu_subcore` with the
-release bars (r19, 29 checks, the specification's lock compared), `SIGNOFF
-PASS isu_top` with the release bars (isu_top r13, 30 checks, with r19 as its
-level below), the flat run across both levels (f12), the `scan_en` timing,
-the scan flush, the target checks and the hand-off views, and each project
-check failed on its planted faults. The first partition sign-off of that
-build failed gatesim on a guard of the bench's own (below, Open items). A
-`make signoff` of `8e2adba` in one piece was not run; the release build of
-release 1.0 (`7fc1b00`, r18, `runs/r18_release_build.rst`) was one.
+The current RTL is **not signed off**. Its last change (`84d950f`) lets the
+head of the variable-latency queue leave beside a fixed-latency operation in
+control, which raises the workload's issue rate from 930 to 962 per partition
+per 1,000 cycles (the lowest of the bench's four draws, goal 950), and every
+function check passes on it. The partition was laid out again from it (r20,
+`runs/r20_queue_leave_build.rst`): its routed database misses setup by 9.5 ps
+and the slew limit at a few pins, and its scripted repair round, which closes
+both in its own timing, stops in its reroute with the router's DRT-1231 error.
+The top was not laid out again on that partition, so no sign-off, flat run or
+hand-off exists for the current RTL. Each of these misses stands in
+`signoff/pending`.
+
+The last signed-off state is release 1.1, commit `8e2adba` (Plainview-ISU
+release 1.1, in `doc/`), which has the queue rule from before. Its build, in
+steps in one clean clone on eight threads (`runs/r19_launch_pointer_build.rst`),
+passed `SIGNOFF PASS isu_subcore` and `SIGNOFF PASS isu_top` with the release
+bars and the specification's lock compared (r19, isu_top r13), the flat run
+across both levels (f12), the `scan_en` timing, the scan flush, the target
+checks and the hand-off views. Under the bench's present workload run its
+issue rate is 930, a miss of the goal of 950 (r20).
 
 ![isu_top routed: four partitions around the spine](runs/isu_top_final.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The partition's layout
-figures were made on commits up to `0a2487e` (r14, r15) and stand for r16 to
-r19, which rebuilt and judged the same databases. The top's come from isu_top
-r13 and flat run f12 (layout `170eb79`, sign-off `8e2adba`), and the partition
-bench from `d6db566`. Run names refer to the records under `runs/` (r01 to r19
-for the partition, isu_top r01 to r13 for the top, f01 to f12 for flat
-timing).
+Figures come from the runs named in the last column. The first rows, down to
+the partition's cells at synthesis, are of the current RTL (`1fcd792`, r20).
+Every layout figure below them is of release 1.1 and its RTL: the partition's
+were made on commits up to `0a2487e` (r14, r15) and stand for r16 to r19,
+which rebuilt and judged the same databases, and the top's come from isu_top
+r13 and flat run f12 (layout `170eb79`, sign-off `8e2adba`). Run names refer
+to the records under `runs/` (r01 to r20 for the partition, isu_top r01 to
+r13 for the top, f01 to f12 for flat timing).
 Figures that pass through the memories rest on their typical-only Liberty
 views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Issue rate per partition per 1,000 cycles, over 8,000 cycles of the bench's `workload` run: `WARPS` = 12 warps in each partition, all running, on one 198-instruction loop held in the L0 with three jumps, stall counts of 0 to 4 (mostly 1), 0 to 3 sources, 3% variable-latency loads and stores whose write barriers the bench releases 10 to 50 cycles after issue, 2% fixed-latency write barriers released 2 to 8 cycles after issue, each waited on 1 to 10 instructions later | at least 950 | 950 | isu_top r13, r19 (bench run `workload`) |
-| Bench runs on the RTL, and on both netlists from four starts | all pass | 12 of 12, 3 of 3 in the second bench and 3 of 3 in the partition bench; gate level 24 of 24 at each level | isu_top r13, r19, `runs/verif_mutants.rst` |
-| Line and branch coverage | 90% | 99.8% lines, 99.8% branches | isu_top r13 |
-| Model against RTL at the ports of `isu_top`, cycle by cycle | no mismatch | 0 of 3 x 4,200 cycles differ; in the main bench, 4,200 and 28,800 cycles match | `runs/model_compare.rst`, isu_top r09 |
-| Mutants caught at the top, main bench alone (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | isu_top r13 |
-| Mutants caught at the partition, main bench alone (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 16 of 20, and 17 of 20 with the partition bench (r19: 29 of 30 / 17 of 20 over both benches, survivors 2, 92, 101, 110) | r17, r19, `runs/verif_mutants.rst` |
-| Partition cells at synthesis, `WARPS` = 12 | at most 72,000 | 42,923, the plan's figure (Plainview-ISU plan, Size) | r14, r17 |
+| Issue rate per partition per 1,000 cycles, the lowest of four draws of the bench's `workload` run, each over 8,000 cycles: `WARPS` = 12 warps in each partition, all running, on one 198-instruction loop held in the L0 (60, 70 and 65 operations joined by two forward jumps and a jump back), stall counts of 1 for 60% of the operations, 2 for 20%, 3 for 10%, 0 and 4 for 5% each, 0 to 3 sources in random banks, units drawn as integer 30%, FP32 A and B 20% each, branch 10%, special function 10%, FP64 5% and tensor 5%, exactly 6 variable-latency loads and stores (3%) whose write barriers the bench releases 10 to 50 cycles after issue and 4 fixed-latency write barriers (2%) released 2 to 8 cycles after issue, each waited on 1 to 10 operations later, no yield bits, light execution busy (a unit turns busy for 1 to 4 cycles with a chance of 0.2% a cycle) and the L1 ready in 90% of cycles | at least 950 | 962 (draws 983, 962, 988, 981; lowest partition 959); release 1.1: 930, a miss | r20 (bench run `workload`) |
+| Bench runs on the RTL, and on both netlists from four starts | all pass | 12 of 12, 3 of 3 in the second bench and 3 of 3 in the partition bench; gate level not run on the current RTL (24 of 24 at each level in release 1.1) | r20; isu_top r13, r19 |
+| Line and branch coverage | 90% | 99.8% lines, 99.8% branches | r20 |
+| Model against RTL at the ports of `isu_top`, cycle by cycle | no mismatch | 0 of 3 x 4,200 cycles differ; in the main bench, 4,200 and 28,800 cycles match | r20, `runs/model_compare.rst` |
+| Mutants caught at the top, main bench alone (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | r20 (`make function`) |
+| Mutants caught at the partition, main bench alone (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20, and 18 of 20 with the partition bench (survivors 2, 92, 101) | r20, `runs/verif_mutants.rst` |
+| Partition cells at synthesis, `WARPS` = 12 | at most 72,000 | 42,835 (42,923 in release 1.1, the plan's figure, Plainview-ISU plan, Size) | r20, r14 |
 | Spine cells at synthesis | planned 14,000 | 14,033 | isu_top r01 |
 | Partition outline | about 1.5:1, 53% at synthesis | 159.894 x 106.92 um die, 1.50:1, 52.93% | `runs/targets.rst` |
 | Frozen outline, die area | at most 17,100 um2 partition, 90,100 um2 top | 17,095.9 um2, 90,040.2 um2 | r17, isu_top r13 |
@@ -85,7 +92,7 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make model` | The reference model's own tests |
 | `make model-compare`, `make model-compare-bad` | The model against the RTL, cycle by cycle at the ports of `isu_top`, and a planted model fault that must be caught |
-| `make signoff` | Both levels from the RTL to GDS with their ECO rounds, the whole sign-off of each with the release bars, flat timing, the `scan_en` timing, the target checks with their planted faults, the scan flush and the hand-off views (5 h 24 min on eight threads in the release build r18; about 2.5 hours in steps for r19 on a faster machine; outside CI) |
+| `make signoff` | Both levels from the RTL to GDS with their ECO rounds, the whole sign-off of each with the release bars, flat timing, the `scan_en` timing, the target checks with their planted faults, the scan flush and the hand-off views (5 h 24 min on eight threads in the release build r18; about 2.5 hours in steps for r19 on a faster machine; outside CI). On the current RTL it stops in the partition's repair round (`subcore-eco`, DRT-1231, r20) |
 | `make subcore-place` ... `subcore-final`, `subcore-eco`, `subcore-views`, `subcore-signoff` | The partition by stage, its repair round on the routed database, its hand-off views (one corner a session) and its whole sign-off |
 | `make top-place` ... `top-final`, `top-eco`, `top-signoff` | The top by stage, with the partition's views; `top-eco` runs a functional and a shift-mode repair round and the port strips' VSS round |
 | `make flat-sta`, `make target-checks`, `make target-checks-bad` | Flat timing across both levels, the targets that `signoff` does not measure, and their planted faults |
@@ -113,7 +120,9 @@ minutes, 16.2 of them in the partition's synthesis and placement. A clean clone 
 release note's commit, passed 13 of 13 steps in 23.5 minutes with no other
 run on the machine, one of `f7cac13` in 17 minutes beside the partition's
 layout on eight threads (r19), and one of `ecd06c8`, the records of release
-1.1, in 15 minutes on an otherwise idle machine.
+1.1, in 15 minutes on an otherwise idle machine. A clean clone of `0361062`,
+with the queue change, passed 13 of 13 steps in 19.4 minutes beside the
+partition's repair rounds of r20.
 
 ## Repository
 
@@ -132,7 +141,16 @@ layout on eight threads (r19), and one of `ecd06c8`, the records of release
 ## Open items
 
 Every sign-off check that fails stands in `signoff/pending` with its figure.
-Beyond that list, these are known and open:
+Beyond that list, these are known and open. Items that name r19, isu_top r13
+or f12 are of release 1.1.
+
+- The current RTL has no closed layout (r20). The partition's routed
+  database misses setup by 9.5 ps on the L0 read into the instruction buffer
+  and the slew limit at 2 pins at SS and 12 at FF. Its repair round reaches
+  +11.2 ps, but the router stops in its second pass with DRT-1231 on a scan-in
+  pin far from every changed cell, with the round as it built release 1.1 and
+  with four changes to it; the cause was not found. The top, the flat run and
+  the hand-off were not built on it.
 
 - The floorplan stage carries only the port strips' VDD pieces to the
   partition grid. The VSS pieces, whose via enclosure reaches 27 nm past the
@@ -157,23 +175,24 @@ Beyond that list, these are known and open:
   +5,085 ps at SS, hold +18.0 ps at FF). Its buffer trees take about 930 ps at SS (f08), so
   `scan_en` cannot switch within a functional cycle, and there is no at-speed
   capture mode.
-- The RTL was frozen at `7e32109`. One change followed, to assertions only
-  (`e119215` and `dff8973`): the partition's checks wait for a first reset, because the
-  top's gate-level runs from random starts failed before the registered reset
-  arrived. Synthesis removes the arming flops, but the mapped netlist still
-  changed (43,043 to 42,923 cells), so the partition was rebuilt from that RTL
-  (r14). A second change (`170eb79`) mends the warp launch's start pointer,
-  which moved on by the number of warps a round started instead of past the
-  last partition that it used (Plainview-ISU interface, Thread-block launch).
-  It is in the spine only: the partition's synthesis is unchanged, and the top
-  was laid out again (isu_top r13).
-- The bench's guard in exit_reuse that store role 1 keeps at least 8 of 20
-  stores queued 10 cycles past their exit failed from three of the four
-  gate-level start states in the first partition sign-off of r19 (4 of 20),
-  after the pointer change. The store roles now run under light execution
-  busy (`8e2adba`), and role 1 gives 9 to 11 of 20 from those starts, one
-  store over the bar. Which start-state register fixes the phase was not
-  found (`runs/r19_launch_pointer_build.rst`).
+- The RTL was frozen at `7e32109`. Three changes followed. The first, to
+  assertions only (`e119215` and `dff8973`), makes the partition's checks wait
+  for a first reset, because the top's gate-level runs from random starts
+  failed before the registered reset arrived; the mapped netlist still changed
+  (43,043 to 42,923 cells), so the partition was rebuilt (r14). The second
+  (`170eb79`) mends the warp launch's start pointer (Plainview-ISU interface,
+  Thread-block launch), in the spine only (isu_top r13). The third (`84d950f`)
+  lets the head of the variable-latency queue leave beside a fixed-latency
+  operation in control that keeps its read slots (Plainview-ISU interface,
+  Variable-latency queue; design review S4), because loops that fit the stated
+  workload issued 924 to 942 operations per partition per 1,000 cycles. Its
+  layout is not closed (r20, above).
+- The bench's guard in exit_reuse that each store role keeps at least 8 of 20
+  stores queued 10 cycles past their exit holds by one store for role 1, with
+  one stream warp per partition: 9 to 12 of 18 or 19 on the RTL from zero,
+  all-ones and random starts (`1fcd792`, `runs/r20_queue_leave_build.rst`); roles
+  2 to 11 give 17 to 24. Which start-state register fixes the phase of role 1
+  was not found.
 - The spine scan segment stands at the end of each top chain, behind
   `u_subcore3`, where our plan as first written put it at the start (the
   Statement of Work sets no chain order). It moved because the equivalence check
@@ -183,9 +202,11 @@ Beyond that list, these are known and open:
   `signoff` adds to their own Liberty power. The partition's drop is therefore
   computed with 30.4 mW of memory power against the 10.0 mW that the
   Statement of Work gives, and passes with it.
-- The workload meets its goal of 950 with no margin. The two select slots that
-  each held variable-latency operation still costs follow from the queue's
-  drain rule (design review S1).
+- On the current RTL the workload's goal of 950 is met by the lowest of four
+  draws at 962, and by 32 further draws of a loop written to the same terms at 957 to 994
+  (`runs/r20_queue_leave_build.rst`). The lowest partition of any of the
+  bench's draws gives 959, and one of the further draws 949 in one partition
+  (957 over the four).
 - Survivors: at the top, mutant 101 (`next_line_held`), which no input
   reaches. At the partition, mutant 2 (equivalent, but the sign-off's proof
   does not finish), mutant 91, which r19's proof settled as equivalent where
