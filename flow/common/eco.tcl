@@ -121,7 +121,13 @@ foreach net $changed {
 }
 utl::info FLW 990 "[llength $changed] nets to route again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# A round that changed nothing leaves the routing alone. In r20 the router's first pass on the routed
+# database reported 337 to 448 violations whatever the round had changed, and its second pass stopped with
+# DRT-1231.
+if {[llength $changed] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
 
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)

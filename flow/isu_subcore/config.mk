@@ -55,8 +55,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export SETUP_SLACK_MARGIN = 10
+# Detailed routing took about 20 ps from the L0 read into the instruction buffer in r20, and left slews 2%
+# to 4% over 0.32 ns at 14 pins, which the repair round on the routed database could not fix.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 10
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
