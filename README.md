@@ -122,7 +122,8 @@ run on the machine, one of `f7cac13` in 17 minutes beside the partition's
 layout on eight threads (r19), and one of `ecd06c8`, the records of release
 1.1, in 15 minutes on an otherwise idle machine. A clean clone of `0361062`,
 with the queue change, passed 13 of 13 steps in 19.4 minutes beside the
-partition's repair rounds of r20.
+partition's repair rounds of r20, and one of `d080a4b`, with the partition's
+new margins, in 14.3 minutes beside the partition's placement.
 
 ## Repository
 
