@@ -92,7 +92,7 @@ Python 3. Build outputs go to `build/`, which can be a link to a cache folder.
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make model` | The reference model's own tests |
 | `make model-compare`, `make model-compare-bad` | The model against the RTL, cycle by cycle at the ports of `isu_top`, and a planted model fault that must be caught |
-| `make signoff` | Both levels from the RTL to GDS with their ECO rounds, the whole sign-off of each with the release bars, flat timing, the `scan_en` timing, the target checks with their planted faults, the scan flush and the hand-off views (5 h 24 min on eight threads in the release build r18; about 2.5 hours in steps for r19 on a faster machine; outside CI). On the current RTL it stops in the partition's repair round (`subcore-eco`, DRT-1231, r20) |
+| `make signoff` | Both levels from the RTL to GDS with their ECO rounds, the whole sign-off of each with the release bars, flat timing, the `scan_en` timing, the target checks with their planted faults, the scan flush and the hand-off views (5 h 24 min on eight threads in the release build r18; about 2.5 hours in steps for r19 on a faster machine; outside CI). On the current RTL with the flow settings before `d080a4b` it stopped in the partition's repair round (`subcore-eco`, DRT-1231, r20) |
 | `make subcore-place` ... `subcore-final`, `subcore-eco`, `subcore-views`, `subcore-signoff` | The partition by stage, its repair round on the routed database, its hand-off views (one corner a session) and its whole sign-off |
 | `make top-place` ... `top-final`, `top-eco`, `top-signoff` | The top by stage, with the partition's views; `top-eco` runs a functional and a shift-mode repair round and the port strips' VSS round |
 | `make flat-sta`, `make target-checks`, `make target-checks-bad` | Flat timing across both levels, the targets that `signoff` does not measure, and their planted faults |
@@ -151,7 +151,10 @@ or f12 are of release 1.1.
   +11.2 ps, but the router stops in its second pass with DRT-1231 on a scan-in
   pin far from every changed cell, with the round as it built release 1.1 and
   with four changes to it; the cause was not found. The top, the flat run and
-  the hand-off were not built on it.
+  the hand-off were not built on it. `d080a4b` raises the partition's setup
+  margin before routing to 30 ps and adds a 10% slew margin, so that the
+  repair round has less to do, and lets a round that changed nothing skip the
+  router; a build with it had not ended when this was written.
 
 - The floorplan stage carries only the port strips' VDD pieces to the
   partition grid. The VSS pieces, whose via enclosure reaches 27 nm past the
