@@ -102,9 +102,15 @@ subcore-final:
 # sign-off's, and a rebuild can end a few ps short of it, so the round repairs to 10 ps of setup margin.
 SUBCORE_ECO_FLOW = $(SUBCORE_FLOW) FLOW_VARIANT=eco
 SUBCORE_ECO_RESULTS = build/isu_subcore/results/asap7/isu_subcore/eco
+# The partition's round swaps threshold voltages only, which leaves every wire in place, because the router
+# could not finish a reroute on the routed partition of r20 (DRT-1231). Its slew repair holds to the limit
+# itself: the flow's 10% margin is room for routing, which is done.
+SUBCORE_ECO_MOVES = -sequence vt_swap -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
+  -skip_size_down
 subcore-eco:
 	$(SUBCORE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(CURDIR)/$(SUBCORE_RESULTS) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+	  ECO_SOURCE=$(CURDIR)/$(SUBCORE_RESULTS) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 SLEW_MARGIN=0 \
+	  'ECO_REPAIR_ARGS=$(SUBCORE_ECO_MOVES)'
 	$(SUBCORE_ECO_FLOW) do-6_report do-gds
 	cp $(SUBCORE_ECO_RESULTS)/6_final.odb build/isu_subcore/final.odb
 	cp $(SUBCORE_ECO_RESULTS)/6_final.gds build/isu_subcore/final.gds

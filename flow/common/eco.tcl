@@ -70,7 +70,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup_margin $setup_margin -hold_margin $::env(ECO_HOLD_MARGIN)
+# A level can narrow the repair's moves (ECO_REPAIR_ARGS).
+set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : {}}]
+repair_timing -setup_margin $setup_margin -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_args
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -92,7 +94,12 @@ foreach inst [$block getInsts] {
 }
 
 # NETS TO ROUTE AGAIN
-# A net is routed again when its pins changed or one of its cells moved or was resized.
+# A net is routed again when its pins changed or one of its cells moved or was resized. A swap to another
+# threshold voltage keeps the wires: ASAP7's three libraries draw every cell alike but for the implant layer.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} cell
+  return $cell
+}
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -106,7 +113,7 @@ foreach net [$block getNets] {
   foreach term [$net getITerms] {
     set inst_name [[$term getInst] getName]
     if {[dict exists $locations $inst_name] && ([dict get $locations $inst_name] ne [[$term getInst] getLocation]
-        || [dict get $masters $inst_name] ne [[[$term getInst] getMaster] getName])} {
+        || [footprint [dict get $masters $inst_name]] ne [footprint [[[$term getInst] getMaster] getName]])} {
       set moved 1
     }
   }
