@@ -127,12 +127,13 @@ foreach net $changed {
   }
 }
 utl::info FLW 990 "[llength $changed] nets to route again."
-global_route -end_incremental
 
-# A round that changed nothing leaves the routing alone. In r20 the router's first pass on the routed
+# A round that changed no net leaves the routing alone. In r20 the router's first pass on the routed
 # database reported 337 to 448 violations whatever the round had changed, and its second pass stopped with
-# DRT-1231.
+# DRT-1231. The global router's incremental end is skipped too, because it removes the wires of every net
+# on a cell whose master was swapped, even for a threshold-voltage swap (r21).
 if {[llength $changed] > 0} {
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 
