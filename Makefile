@@ -111,6 +111,8 @@ subcore-eco:
 	$(SUBCORE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(CURDIR)/$(SUBCORE_RESULTS) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 SLEW_MARGIN=0 \
 	  'ECO_REPAIR_ARGS=$(SUBCORE_ECO_MOVES)'
+	$(SUBCORE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swaps.tcl RUN_LOG_NAME_STEM=6_0_eco_swaps \
+	  ECO_SOURCE=$(CURDIR)/$(SUBCORE_RESULTS)
 	$(SUBCORE_ECO_FLOW) do-6_report do-gds
 	cp $(SUBCORE_ECO_RESULTS)/6_final.odb build/isu_subcore/final.odb
 	cp $(SUBCORE_ECO_RESULTS)/6_final.gds build/isu_subcore/final.gds

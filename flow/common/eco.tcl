@@ -31,15 +31,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # NET NAMES
-# An inner net that still carries a port's name would be joined to that port in a written netlist.
+source [file join [file dirname [info script]] net_names.tcl]
 set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-  set net [$block findNet [$port getName]]
-  if {$net ne "NULL" && $net ne [$port getNet]} {
-    $net rename "[$port getName]_inner"
-    utl::info FLW 991 "Renamed the inner net [$port getName]."
-  }
-}
 
 # STATE BEFORE THE EDITS
 # Fill goes first, so that the cells locked below leave its sites free.
@@ -52,6 +45,12 @@ foreach net [$block getNets] {
   dict set before [$net getName] [lsort [lmap term [$net getITerms] {
     list [[$term getInst] getName] [[$term getMTerm] getName]
   }]]
+}
+set wired [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
 }
 set locations [dict create]
 set masters [dict create]
@@ -127,6 +126,34 @@ foreach net $changed {
   }
 }
 utl::info FLW 990 "[llength $changed] nets to route again."
+
+# The repair's threshold-voltage swaps, made while the global router tracks the round, remove the wires of
+# every net on the swapped cell, although no pin moved (r22). Those nets are counted here.
+set lost 0
+foreach net [$block getNets] {
+  if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL" && [lsearch -exact $changed $net] < 0} {
+    incr lost
+  }
+}
+utl::info FLW 992 "$lost nets lost their wires in the repair without a change of pins or places."
+
+# A round that changed no net keeps every wire: its swaps are listed, and eco_swaps.tcl makes them on the
+# source database in a session of its own, where no router tracks the change.
+set swap_file $::env(RESULTS_DIR)/6_0_swaps.txt
+file delete -force $swap_file
+if {[llength $changed] == 0} {
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend swaps "$name [[$inst getMaster] getName]"
+    }
+  }
+  set out [open $swap_file w]
+  puts $out [join $swaps "\n"]
+  close $out
+  utl::info FLW 993 "[llength $swaps] threshold-voltage swaps listed for the source database."
+}
 
 # A round that changed no net leaves the routing alone. In r20 the router's first pass on the routed
 # database reported 337 to 448 violations whatever the round had changed, and its second pass stopped with
