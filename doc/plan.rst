@@ -752,9 +752,8 @@ a report, a review or a failing test. Three changes followed:
   spine only (isu_top r13);
 * the queue head's leave beside a fixed-latency operation in control
   (``84d950f``), because loops that fit the stated workload issued 924 to 942
-  operations per partition per 1,000 cycles, below the goal of 950. The
-  partition's layout of it (r20) is not closed, and the top was not laid out
-  again on it.
+  operations per partition per 1,000 cycles, below the goal of 950. Both
+  levels were laid out again from it (r22, isu_top r14).
 
 The floorplan at 53% gives these outlines. The measured latencies, power and
 drop are in the clock budget and the run records.

@@ -33,6 +33,7 @@ r17   r16's layout, outline goal   +23.1     0         +9.2         0          0
 r18   release build, release PASS  +23.1     0         +9.2         0          0     6,383           as r14            as r14
 r19   pointer build, release PASS  +23.1     0         +9.2         0          0     6,383           as r14            as r14
 r20   queue change, ECO stopped    -9.5      -14.6     +8.5         0          0     not recorded    9,877             59%
+r22   queue build, release PASS    +10.4     0         +5.5         0          0     6,413           not recorded      not recorded
 ===== ============================ ========= ========= ============ ========== ===== =============== ================= ===========
 
 The two area columns count different things. Cell area is the standard cells
@@ -67,9 +68,10 @@ Records:
 * ``r18_release_build.rst``: the release build, one uninterrupted ``make signoff`` of ``7fc1b00`` in a clean clone, with every routed database of both levels equal to those signed off before, both release runs passing with the lock compared, the flat run f11, the project checks and the hand-off views; with the top's drc draws of seeds 3 and 4.
 * ``r19_launch_pointer_build.rst``: the build of the start-pointer change in steps, with the partition's databases equal to r14's, the gate-level guard that failed once, and both release runs passing.
 * ``r20_queue_leave_build.rst``: the queue head's leave beside a fixed-latency operation, the workload's four draws before and after, the partition laid out again with a 9.5 ps miss, and the repair round whose reroute stops with DRT-1231.
+* ``r22_queue_leave_release_build.rst``: the build of release 1.2, with the flow's new margins, the repair round of threshold-voltage swaps whose wires the global router removed (10 opens in the first sign-off), the swaps made on the source database, and both levels' release runs passing. r21, an earlier build of the same inputs in steps, was not judged whole and has no record of its own.
 
 The placement picture is ``isu_subcore_placed.png`` (``make subcore-picture``), and the
-routed layout of r14 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).
+routed layout of r22 is ``isu_subcore_final.png`` (``make subcore-picture SUBCORE_PICTURE=final``).
 
 Top level
 ---------
@@ -96,6 +98,8 @@ isu_top r10  strip feed, axi_clk, IR fail     passed    0         passed       0
 isu_top r11  VSS strip ECO, release PASS      +41.7     0         +10.4 shift  0          0      2,419           17,944
 isu_top r12  release build, release PASS      +41.7     0         +10.4 shift  0          0      2,419           17,944
 isu_top r13  pointer build, release PASS      +43.4     0         +10.8 shift  0          0      2,412           17,906
+isu_top r14  queue build, release PASS        +26.7     0         +10.9 shift  0          0      2,412           17,912
+isu_top r15  again at f07e34e, ECO stopped    +42.3     0         +2.9         0          0      not recorded    n/a
 ============ ================================ ========= ========= ============ ========== ====== =============== ======
 
 Cell area and cells count the spine's standard cells and the port buffers,
@@ -130,5 +134,11 @@ after. The release build, in which isu_top r12 rebuilt r11's databases bit
 for bit and passed its whole run, is ``r18_release_build.rst``. The build of the
 start-pointer change, in which r19 rebuilt the partition's databases bit for
 bit and isu_top r13 laid out the changed spine and passed its whole run, is
-``r19_launch_pointer_build.rst``; ``isu_top_floorplan.png``,
-``isu_top_placed.png`` and ``isu_top_final.png`` now show isu_top r13.
+``r19_launch_pointer_build.rst``. The build of release 1.2, in which r22
+rebuilt the partition with the queue change and isu_top r14 laid out the top
+on it, is ``r22_queue_leave_release_build.rst``. It also holds isu_top r15,
+the top laid out again at ``f07e34e``, whose figures are the flow's own after
+routing (0 router markers) and whose functional ECO round stopped with
+DRT-1231; ``isu_top_floorplan.png``,
+``isu_top_placed.png`` and ``isu_top_final.png`` now show isu_top r14, and
+``isu_subcore_placed.png`` and ``isu_subcore_final.png`` r22.
