@@ -419,3 +419,28 @@ skew of 36.9 ps at SS runs from the partition flop
 ``u_fill_router.fill_data_west[206]`` at 478.2 ps. ``scan_en`` edges at the
 shift clock: setup +5,085.4 ps and hold +18.6 ps at SS, +5,431.5 ps and
 +18.0 ps at FF.
+
+f13: isu_top r14 with the partition r22
+---------------------------------------
+
+``make flat-sta``, ``make scan-enable-sta`` and ``make scan-enable-sta-bad`` on
+isu_top r14 with the partition r22, the build of release 1.2
+(``runs/r22_queue_leave_release_build.rst``). Every item passed, and the held
+case found no path. The column across the pins was not read for this run.
+
+===== ====== ============ ========== ================== ==========
+Mode  Corner Setup (ps)   Hold (ps)  Insertion (ps)     Skew (ps)
+===== ====== ============ ========== ================== ==========
+func  SS     +10.4        +15.2      497.3 (595)        40.0
+func  FF     +147.3       +9.5       303.3 (595)        28.5
+shift SS     +101.3       +15.2
+shift FF     +145.8       +9.5
+===== ====== ============ ========== ================== ==========
+
+The latest ``axi_clk`` sink arrives at 482.0 ps at SS (278.0 ps at FF). The
+skew of 40.0 ps at SS runs from the partition flop
+``u_subcore1/u_counters.value[1][11]`` at 426.6 ps to the west fill register
+``u_fill_router.fill_data_west[47]`` at 466.6 ps. The worst setup is the
+partition's own L0 read, as in its sign-off (+10.4 ps). ``scan_en`` edges at
+the shift clock: setup +5,024.6 ps and hold +26.6 ps at SS, +5,346.7 ps and
++20.2 ps at FF.
