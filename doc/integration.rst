@@ -9,11 +9,10 @@ takes their execution-busy bits on the same edges. These notes give what the
 chip must provide and what it can rely on. Port formats and cycle rules are in
 Plainview-ISU interface and are not repeated here.
 
-The figures come from the build of release 1.1 (Plainview-ISU release 1.1):
-the partition r19, whose databases equal r14's bit for bit, the top isu_top
-r13, laid out on it and judged by its own release run, and flat run f12 over
-both levels. Figures at SS are
-at 0.63 V and 100 C.
+The figures come from the build of release 1.2 (Plainview-ISU release 1.2):
+the partition r22, the top isu_top r14, laid out on it and judged by its own
+release run, and flat run f13 over both levels. Figures at SS are at 0.63 V
+and 100 C.
 
 Placement
 ---------
@@ -85,7 +84,7 @@ to, with the same size.
 
 The port strips carry no M8. Their rows reach the supply through M7 pieces
 that run over the partition edge to the partition grid's M8 stripes
-(isu_top r10 to r13). Up to isu_top r09 each strip held two 0.2 um M8 pieces
+(isu_top r10 to r14). Up to isu_top r09 each strip held two 0.2 um M8 pieces
 40 nm apart, which break M8.S.6 and M8.S.8.
 
 Power
@@ -111,18 +110,19 @@ the drop in the chip's grid and package down to the bumps comes on top of these
 figures.
 
 ====== ============== =================== ======= ===== ================
-Rail   Partition r19  Top, isu_top r13    Both    Limit Left under 2%
+Rail   Partition r22  Top, isu_top r14    Both    Limit Left under 2%
 ====== ============== =================== ======= ===== ================
-VDD    0.315%         1.055%              1.370%  2%    0.630%
-VSS    0.300%         1.324%              1.624%  2%    0.376%
+VDD    0.315%         1.055%              1.369%  2%    0.631%
+VSS    0.299%         1.324%              1.623%  2%    0.377%
 ====== ============== =================== ======= ===== ================
 
-The sums are those of ``make target-checks`` on r19 and isu_top r13. Where the
-chip counts the block's drop against the same 2%, it is left 0.63% on VDD and
-0.38% on VSS, about 4.4 mV and 2.6 mV at the typical 0.7 V.
+The sums are those of ``make target-checks`` on r22 and isu_top r14, which
+adds the unrounded figures. Where the chip counts the block's drop against the
+same 2%, it is left 0.63% on VDD and 0.38% on VSS, about 4.4 mV and 2.6 mV at
+the typical 0.7 V.
 
-In the workload run the block draws 203.5 mW at TT (isu_top r13), each
-partition 48.4 mW (r19). The power and the drop are estimates (see Memory
+In the workload run the block draws 203.5 mW at TT (isu_top r14), each
+partition 48.4 mW (r22). The power and the drop are estimates (see Memory
 views).
 
 Clocks
@@ -141,36 +141,36 @@ top level, and not from the ``clk`` pin (the sign-off's convention). For
 ``clk`` these are the 2,770 spine registers, the west port registers among
 them, and for ``axi_clk`` the AXI4-Lite registers. The partitions' flops, among
 them the port registers of ``issue_op*`` and ``exec_busy*``, are not part of
-that mean. Flat run f12 (isu_top r13) measured these latencies from the ``clk`` pin, midway between the early and
-the late arrival.
+that mean. Flat run f13 (isu_top r14) measured these latencies from the
+``clk`` pin, midway between the early and the late arrival.
 
 ======================================== ======================== ======================
 Sinks                                    SS (ps)                  FF (ps)
 ======================================== ======================== ======================
-Partition clock pins, west pair          261.2                    158.2
-Partition clock pins, east pair          257.9                    156.2
-Spine registers (2,770)                  460.2 (449.6 to 478.2)   271.5 (264.9 to 285.6)
-Partition flops, west pair               457.9 (443.3 to 473.6)   278.6 (266.9 to 290.2)
-Partition flops, east pair               455.9 (441.3 to 471.6)   277.4 (265.8 to 289.0)
-AXI4-Lite registers (78, ``axi_clk``)    458.5 (454.7 to 461.6)   263.5 (259.8 to 266.4)
+Partition clock pins, west pair          250.1                    151.8
+Partition clock pins, east pair          246.1                    148.4
+Spine registers (2,770)                  453.1 (440.2 to 466.6)   268.3 (259.7 to 277.9)
+Partition flops, west pair               445.4 (430.8 to 460.8)   270.9 (259.2 to 284.0)
+Partition flops, east pair               441.2 (426.6 to 456.6)   267.4 (255.7 to 280.5)
+AXI4-Lite registers (78, ``axi_clk``)    450.6 (448.0 to 452.8)   259.4 (256.8 to 261.5)
 ======================================== ======================== ======================
 
 Each pair is given by ``u_subcore0`` and ``u_subcore1``, and ``u_subcore2`` and
-``u_subcore3`` lie within 0.2 ps of them. Against the targets, counted at the
+``u_subcore3`` lie within 0.4 ps of them. Against the targets, counted at the
 late arrival:
 
 ==================================== ========== ========== ==========
 Figure                               SS         FF         Limit
 ==================================== ========== ========== ==========
-Insertion, latest ``clk`` sink       509.5 ps   309.2 ps   595 ps
-Insertion, latest ``axi_clk`` sink   491.5 ps   283.1 ps   714 ps
-Skew over all 30,864 sinks           36.9 ps    30.4 ps    100 ps
+Insertion, latest ``clk`` sink       497.3 ps   303.3 ps   595 ps
+Insertion, latest ``axi_clk`` sink   482.0 ps   278.0 ps   714 ps
+Skew over all 30,868 sinks           40.0 ps    28.5 ps    100 ps
 ==================================== ========== ========== ==========
 
-The skew at the top's port registers is 18.0 ps at SS (isu_top r13).
+The skew at the top's port registers is 13.5 ps at SS (isu_top r14).
 
 The chip should clock its own registers on each interface near that mean, about
-460 ps after the ``clk`` pin at SS and 272 ps at FF on every ``clk`` interface,
+453 ps after the ``clk`` pin at SS and 268 ps at FF on every ``clk`` interface,
 the north and south edges included. Any difference comes out of the chip's side
 of the budget.
 
@@ -267,10 +267,10 @@ arrival, and an output does not change before it.
 ``scan_en`` is held low in the functional mode and high in the shift mode.
 Neither mode times its edges (see Scan).
 
-The top's sign-off met every budget in both modes at SS, TT and FF, with +43.4
-ps of setup and +11.2 ps of hold in func and +98.8 ps and +10.8 ps in shift
-(isu_top r13). Flat timing across both levels gave +23.0 ps and +11.8 ps in
-func and +98.1 ps and +11.8 ps in shift (f12). The slack of each interface is
+The top's sign-off met every budget in both modes at SS, TT and FF, with +26.7
+ps of setup and +11.3 ps of hold in func and +102.0 ps and +10.9 ps in shift
+(isu_top r14). Flat timing across both levels gave +10.4 ps and +9.5 ps in
+func and +101.3 ps and +9.5 ps in shift (f13). The slack of each interface is
 not recorded separately.
 
 AXI4-Lite
@@ -284,9 +284,9 @@ find the ``axi_clk`` edges. It drives and samples the ``s_axi_*`` signals and
 ``axi_phase`` is high.
 
 The 1.1 ns budgets count from the mean arrival of ``axi_clk`` at the AXI4-Lite
-registers, 458.5 ps after the ``clk`` pin at SS and 263.5 ps at FF (f12), about
-2 ps before the spine registers' mean at SS. The master's registers should be clocked
-near it.
+registers, 450.6 ps after the ``clk`` pin at SS and 259.4 ps at FF (f13),
+2.5 ps before the spine registers' mean at SS. The master's registers should
+be clocked near it.
 
 While both resets are low, ``axi_clk`` runs at the rate of ``clk`` and
 ``axi_phase`` is high in every cycle. No transfer takes place then, because all
@@ -414,27 +414,26 @@ Scan
 The block has eight scan chains, and each runs through the four partitions and
 the spine.
 
-========== ============================================================= ====== ============
-Chains     Path from ``scan_in[k]`` to ``scan_out[k]``                   Flops  Polarity
-========== ============================================================= ====== ============
-0, 2, 4, 6 chain k of ``u_subcore0`` to ``u_subcore3`` (874 each), then  3,852  not inverted
-           spine segment k (356)
-1, 3, 5, 7 chain k of ``u_subcore0`` to ``u_subcore3`` (875 each), then  3,856  not inverted
-           spine segment k (356)
-========== ============================================================= ====== ============
+============= ============================================================= ====== ============
+Chains        Path from ``scan_in[k]`` to ``scan_out[k]``                   Flops  Polarity
+============= ============================================================= ====== ============
+0, 2, 5       chain k of ``u_subcore0`` to ``u_subcore3`` (874 each), then  3,852  not inverted
+              spine segment k (356)
+1, 3, 4, 6, 7 chain k of ``u_subcore0`` to ``u_subcore3`` (875 each), then  3,856  not inverted
+              spine segment k (356)
+============= ============================================================= ====== ============
 
-The chains are those of the routed netlists of r19 and isu_top r13, which the
+The chains are those of the routed netlists of r22 and isu_top r14, which the
 project's scan flush passed with no mismatch (``make scan-shift``, isu_top
-r13). The
-spine segment lies at the end of each chain for the reason given in
+r14). The spine segment lies at the end of each chain for the reason given in
 Plainview-ISU plan, Scan. The memories are not on the chains. The AXI4-Lite
 clock gate passes every edge in shift mode, and its registers shift with the
 others.
 
 Scan shift runs with ``clk`` at 10 ns and ``scan_en`` held high. The design has
 no capture mode and no at-speed test. ``scan_en`` must be low in functional
-operation, and its edges are timed only at the shift clock, with +5,085.4 ps of
-setup at SS and +18.0 ps of hold at FF (f12). Its buffer trees take about 930
+operation, and its edges are timed only at the shift clock, with +5,024.6 ps of
+setup at SS and +20.2 ps of hold at FF (f13). Its buffer trees take about 930
 ps at SS (f08), so ``scan_en`` cannot switch within a functional cycle.
 
 Memory views
@@ -485,8 +484,8 @@ instead of the views:
   Liberty view carries no generated clock and no arc on the ``s_axi_*``
   ports, only their capacitance. The AXI4-Lite ports are timed by their 1.1 ns
   budgets from the ``axi_clk`` edge, every second ``clk`` edge, which reaches
-  the AXI4-Lite registers 458.5 ps after the ``clk`` pin at SS and 263.5 ps at
-  FF (f12).
+  the AXI4-Lite registers 450.6 ps after the ``clk`` pin at SS and 259.4 ps at
+  FF (f13).
 * ``s_axi_aresetn`` has only a setup arc to ``clk``, from the block's own
   1.3 ns bound to its synchronizer, and no hold arc. It is asynchronous to the
   chip.
@@ -499,7 +498,10 @@ instead of the views:
 * The memories' doubled derate is not in the arcs.
 
 The partition's own views, the abstract and Liberty of ``isu_subcore``, are
-in the set as the top was built from them. Its LEF leaves 0.54 um open along
+in the set as the top's sign-off and the flat run read them. The top's layout
+read an earlier set from the same routed partition, written before its repair
+round's three swaps were made, whose arcs differ from these by at most
+1.07 ps. Its LEF leaves 0.54 um open along
 its west and east edges on M1 to M6, and its Liberty gives VDD and VSS as plain
 inputs. The top's abstract covers M1 to M7 over the whole die and gives the M8
 and M9 stripes as its supply pins.
@@ -507,8 +509,9 @@ and M9 stripes as its supply pins.
 The memory macros are empty cells in both GDS files, because the kit has no
 layout for them, so the chip's DRC and LVS must take them as black boxes.
 
-The sign-off's DRC ran on 185 of the top's 924 windows (isu_top r13) and on 98
-of the partition's 176 windows over five draws (r16, on the GDS of the
-database that r19 rebuilt bit for bit),
-and the rest of the GDS was not checked by the deck. ASAP7 has no LVS deck, and LVS traced the metal
-and vias to the cells' pins without extracting devices (r12).
+The sign-off's DRC ran on 185 of the top's 924 windows (isu_top r14) and on 36
+of the partition's 176 windows (r22), with no judged marker, and the rest of
+the GDS was not checked by the deck. The earlier draws of more windows (98 of
+the partition's 176 over five draws, r16) were made on release 1.1's GDS
+only. ASAP7 has no LVS deck, and LVS traced the metal and vias to the cells'
+pins without extracting devices (r12).

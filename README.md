@@ -51,7 +51,7 @@ views and are estimates.
 | Partition DRC, LVS, router markers, electrical | clean | pass (DRC on 36 of 176 windows, as sign-off draws them) | r22 |
 | Partition IR drop | 0.5% | 0.31% VDD, 0.30% VSS | r22 |
 | Partition power, workload, TT (estimate) | | 48.4 mW | r22 |
-| Partition sinks' clock latency from the partition pin, SS | 180 to 215 ps (Plainview-ISU clock budget, Budget) | 180.5 to 212.4 ps; skew inside the partition 29.9 ps | f13; r22 (routed report) |
+| Partition sinks' clock latency from the partition pin, SS | 180 to 215 ps (Plainview-ISU clock budget, Budget) | 180.5 to 212.4 ps; skew inside the partition 30.1 ps | f13; r22 (routed report) |
 | Top setup / hold, sign-off, func, SS, TT, FF | 0 ps | +26.7 ps / +11.3 ps | isu_top r14 |
 | Top setup / hold, sign-off, shift | 0 ps | +102.0 ps / +10.9 ps | isu_top r14 |
 | Top global route overflow / router markers | 0 / 0 | 0 / 0 | isu_top r14 |
