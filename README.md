@@ -28,10 +28,10 @@ checks and the hand-off views.
 Figures come from the runs named in the last column. The verification rows,
 down to the partition's cells at synthesis, are of the RTL of `84d950f` (r20;
 the bench and model commits after it change no RTL). The layout rows are of
-release 1.2: the partition r22 and the top isu_top r14 with flat run f13, built
-and judged at `f07e34e`. Run names refer to the records under `runs/` (r01 to
-r22 for the partition, isu_top r01 to r14 for the top, f01 to f13 for flat
-timing).
+release 1.2: the partition r22 and the top isu_top r14 with flat run f13,
+laid out at `7508d13` and `f07e34e` and judged at `f07e34e`. Run names refer to
+the records under `runs/` (r01 to r22 for the partition, isu_top r01 to r15
+for the top, f01 to f13 for flat timing).
 Figures that pass through the memories rest on their typical-only Liberty
 views and are estimates.
 
