@@ -161,20 +161,7 @@ if {[llength $changed] == 0} {
 # on a cell whose master was swapped, even for a threshold-voltage swap (r21).
 if {[llength $changed] > 0} {
   global_route -end_incremental
-  # The router can stop on a pin that no changed net touches (DRT-1231, r20 and isu_top r15). Then every
-  # signal wire is removed and the whole level is routed again from the global routes.
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-    utl::warn FLW 987 "The reroute stopped ($message): every signal net is routed again."
-    set unwired 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unwired
-      }
-    }
-    utl::info FLW 986 "$unwired signal wires removed."
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 
 # FILL AND SUPPLY
