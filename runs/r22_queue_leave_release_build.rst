@@ -241,11 +241,28 @@ pin that none of the rerouted nets touches. ``make signoff`` of ``f07e34e``
 therefore does not finish. Its partition sign-off, run again in that clone on
 the same files, passed with the same figures.
 
+We then let the round catch the router's error, remove every signal wire
+(18,961 nets) and route the top again from its global routes (``de24bc4``).
+The router's passes went from 5,501 to 48 markers in four passes, reached 31
+by the 17th and held there to its 64th and last::
+
+  [INFO DRT-0199]   Number of violations = 31.
+  [INFO DRT-0198] Complete detail routing.
+
+The 31 markers (22 metal spacing, 5 cut spacing, 3 shorts, 1 end-of-line
+keep-out) each lie between VDD and a signal or clock net, among them
+``clk_spine``, ``clknet_0_axi_clk`` and ``part_fill_data[210]``, so the
+supply shapes that the main route had passed were now in the way. A round
+that ends with markers is worse than one that stops, so ``0f364c5`` takes
+the change out again, and isu_top r15 was not judged.
+
 Not run or not checked here
 ---------------------------
 
 * ``make signoff`` of one commit in one piece did not finish (isu_top r15),
-  and the release build ran in steps across ``7508d13`` and ``f07e34e``.
+  and the release build ran in steps across ``7508d13`` and ``f07e34e``. The
+  cause of DRT-1231 in the ECO reroutes was not found, and rerouting only the
+  stopped pin's net, as a fix to try next, was not tried.
 * drc on other windows of the new GDS files: 36 of the partition's 176 and
   185 of the top's 924 windows were drawn.
 * The top's layout rests on views that differ from the final ones by up to

@@ -237,6 +237,8 @@ or f12 are of release 1.1, and were not measured again.
   (isu_top r15) placed differently, and its functional ECO round stopped in
   the router with DRT-1231 (no access point on
   `u_warp_launch.start_pc[30]`'s scan-in pin), as the partition's reroute did
-  in r20.
+  in r20. A full reroute of the top from its global routes after that error
+  ended with 31 markers against VDD, so the round still stops there. The
+  router's cause was not found.
 - `make signoff` was shown to repeat exactly at eight threads only (r15, r16,
   the release build r18, and the partition of r19).
