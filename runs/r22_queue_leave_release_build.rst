@@ -8,9 +8,10 @@ with an empty build folder, on eight threads (``NUM_CORES`` 8), on 2026-12-23,
 and judged them with the release bars and the specification's lock compared.
 The build ran as ``make signoff`` until its first partition sign-off failed,
 and then in steps.
-The layout inputs are the same at every commit named below: the commits after
-``84d950f`` change the bench, the flow's margins (``d080a4b``) and repair
-rounds, documents and the pending list.
+The two commits named below differ in the partition's repair round only
+(``f07e34e``, below). Between ``84d950f`` and ``7508d13`` the commits change
+the bench, the flow's margins (``d080a4b``), the repair round, documents and
+the pending list.
 
 =========================================================== ============= ======= ========
 Step                                                        Clock (UTC)   Minutes Commit
@@ -28,9 +29,10 @@ Top laid out again, second clone (isu_top r15): stopped     21:00 - 21:57 57    
 =========================================================== ============= ======= ========
 
 An earlier build of the same layout inputs, r21, was made in steps in another
-clone before ``7508d13`` and reached the same routed partition (routed -3.0 ps,
-+10.4 ps after its repair round); it was not judged whole, and its databases
-were lost with the machine's cache.
+clone before ``7508d13`` and reached the same partition figures (placement
+-2.0 ps, global route +31.8 ps, routed -3.0 ps, +10.4 ps after its repair
+round); it was not judged whole, and its databases were lost with the
+machine's cache, so they were not compared.
 
 Partition
 ---------
