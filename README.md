@@ -114,7 +114,8 @@ with the queue change, passed 13 of 13 steps in 19.4 minutes beside the
 partition's repair rounds of r20, and one of `d080a4b`, with the partition's
 new margins, in 14.3 minutes beside the partition's placement. A clean clone
 of `f07e34e`, the commit of release 1.2, passed 13 of 13 steps in 15.8
-minutes beside the top's layout on eight threads.
+minutes beside the top's layout on eight threads, and one of `884d512`, with
+the records of release 1.2, in 12.7 minutes on an otherwise idle machine.
 
 ## Repository
 
